@@ -2747,6 +2747,182 @@ module chinle_ptw_tb;
     check_counter_rules("evict and interleave");
   endtask
 
+  // ------------------------------------------------------------------
+  // walk reset with a read of the same line outstanding
+
+  // find the read that ended on an ID at or after an edge
+  function automatic int end_index(int id, int from_edge);
+    foreach (l2.end_id[i])
+      if (l2.end_id[i] == id && l2.end_edge[i] >= from_edge)
+        return i;
+    return -1;
+  endfunction
+
+  task automatic test_walk_reset_same_line();
+    bit [27:0] base;
+    bit [35:0] vpn;
+    bit [39:0] entry_address;
+    bit [63:0] entry, stale;
+    bit [33:0] line, stale_line;
+    bit [27:0] other_base [7];
+    bit [35:0] other_vpn [7];
+    int first, second, old_id, new_id, serial, later, start, old_end, new_end;
+
+    // map line L and a cold level 0 line for each of seven other walks
+    base = 28'h0001000;
+    vpn = 36'd0;
+    map(base, vpn, 3, page_leaf(28'h00a0000));
+    line = line_of(base, vpn, 0);
+    for (int i = 0; i < 7; i++) begin
+      other_base[i] = 28'h0002000 + 28'(i);
+      other_vpn[i] = vpn_of(8 * (i + 1), i, i, i);
+      map(other_base[i], other_vpn[i], 3, page_leaf(28'h00b0000 + 28'(8 * i)));
+    end
+
+    // The old read of L carries a level 0 entry that points at an empty table. The entry is
+    // restored once that read is on the bus, so a walk that used the old beats would fault.
+    entry_address = entry_of(base, vpn, 0);
+    entry = ptw_ref::read_word(entry_address);
+    stale = ptw_ref::table_descriptor(new_page());
+    stale_line = ptw_ref::line_of(ptw_ref::entry_address(stale[39:12], ptw_ref::level_index(vpn, 1)));
+    ptw_ref::write_word(entry_address, stale);
+
+    // issue the first read of L and hold its beats
+    note("walk_reset_same_line: first walk, read of L held");
+    l2.hold_all = 1;
+    start = walk_edge;
+    void'(tlb.offer(vpn, base, 4'h1));
+    while (ar_index(line, start) < 0 && walk_edge - start < 200)
+      @(posedge clk_walk);
+    first = ar_index(line, start);
+    if (first < 0) begin
+      fail("walk_reset_same_line: line L was never read");
+      return;
+    end
+    old_id = l2.ar_id[first];
+    note($sformatf("walk_reset_same_line: AR of L %h on ID %0d at edge %0d", {line, 6'd0}, old_id, l2.ar_edge[first]));
+    ptw_ref::write_word(entry_address, entry);
+    if (l2.reads[old_id].data[0] !== stale)
+      fail("walk_reset_same_line: the old read does not carry the stale entry");
+
+    // reset the walk domain alone
+    wait_cycles(4);
+    walk_reset(4);
+    tlb.drop_queue();
+    rebase();
+
+    // Offer the same request during the sweep, so that req_valid is high while req_ready is low.
+    serial = tlb.offer(vpn, base, 4'h2);
+    wait_walk_ready();
+    start = walk_edge;
+    while (!tlb.accept_edge.exists(serial) && walk_edge - start < 20)
+      @(posedge clk_walk);
+    if (!tlb.accept_edge.exists(serial)) begin
+      fail("walk_reset_same_line: the request on offer was not taken when req_ready rose");
+      return;
+    end
+    if (tlb.accept_edge[serial] != walk_ready_edge)
+      fail($sformatf("walk_reset_same_line: request taken at edge %0d, req_ready first high at %0d",
+                     tlb.accept_edge[serial], walk_ready_edge));
+    note($sformatf("walk_reset_same_line: request taken at edge %0d, %0d edges after the reset ended",
+                   tlb.accept_edge[serial], tlb.accept_edge[serial] - walk_rise));
+    reg_expect(REQUESTS, 32'd1, "walk_reset_same_line: REQUESTS after the sweep");
+
+    // wait for the second read of L
+    start = walk_edge;
+    while (ar_index(line, walk_rise) < 0 && walk_edge - start < 200)
+      @(posedge clk_walk);
+    second = ar_index(line, walk_rise);
+    if (second < 0) begin
+      fail("walk_reset_same_line: line L was not read again after the walk reset");
+      return;
+    end
+    new_id = l2.ar_id[second];
+    note($sformatf("walk_reset_same_line: second AR of L on ID %0d at edge %0d", new_id, l2.ar_edge[second]));
+    if (new_id == old_id)
+      fail($sformatf("walk_reset_same_line: second read of L reuses ID %0d before its RLAST", old_id));
+    if (end_index(old_id, l2.ar_edge[first]) >= 0 || !l2.reads[old_id].busy)
+      fail("walk_reset_same_line: the old read ended before the second read of L");
+
+    // take every free ID with cold lines and leave one walk waiting for an ID
+    for (int i = 0; i < 7; i++)
+      void'(tlb.offer(other_vpn[i], other_base[i], 4'(3 + i)));
+    start = walk_edge;
+    while (l2.outstanding() < 7 && walk_edge - start < 300)
+      @(posedge clk_walk);
+    wait_cycles(40);
+    if (l2.outstanding() != 7)
+      fail($sformatf("walk_reset_same_line: %0d new reads outstanding beside the old read, expected 7",
+                     l2.outstanding()));
+    for (int i = second; i < l2.ar_id.size(); i++)
+      if (l2.ar_id[i] == old_id)
+        fail($sformatf("walk_reset_same_line: AR %h on ID %0d before its RLAST", {l2.ar_line[i], 6'd0}, old_id));
+
+    // release the two beats of the old read
+    note("walk_reset_same_line: releasing the old read");
+    start = walk_edge;
+    l2.script.push_back(old_id);
+    l2.script.push_back(old_id);
+    l2.script_edge = walk_edge + 2;
+    while (end_index(old_id, start) < 0 && walk_edge - start < 20)
+      @(posedge clk_walk);
+    if (end_index(old_id, start) < 0) begin
+      fail("walk_reset_same_line: the beats of the old read were not taken");
+      return;
+    end
+    old_end = l2.end_edge[end_index(old_id, start)];
+    if (old_end - l2.end_first[end_index(old_id, start)] != 1)
+      fail($sformatf("walk_reset_same_line: old beats taken at edges %0d and %0d, expected back to back",
+                     l2.end_first[end_index(old_id, start)], old_end));
+
+    // check that the old beats woke nothing and freed their ID
+    wait_cycles(30);
+    if (tlb.done(serial))
+      fail("walk_reset_same_line: the new walk was answered from the old read");
+    if (l2.outstanding() != 8)
+      fail($sformatf("walk_reset_same_line: %0d reads outstanding after the old RLAST, expected 8 with the waiting walk",
+                     l2.outstanding()));
+    for (int i = second; i < l2.ar_id.size(); i++)
+      if (l2.ar_id[i] == old_id && l2.ar_edge[i] <= old_end)
+        fail($sformatf("walk_reset_same_line: AR on ID %0d at edge %0d, its RLAST at %0d", old_id, l2.ar_edge[i],
+                       old_end));
+
+    // A walk through L now waits on the new read. It would hit on L if the old beats had
+    // been installed.
+    later = tlb.offer(vpn, base, 4'hb);
+    wait_cycles(30);
+    if (l2.reads_of(line, first) != 2)
+      fail($sformatf("walk_reset_same_line: line L read %0d times with its new read in flight", l2.reads_of(line, first)));
+
+    // answer every later read normally
+    note("walk_reset_same_line: answering the new reads");
+    l2.hold_all = 0;
+    wait_answer(serial, 1000);
+    if (!tlb.done(serial))
+      return;
+    if (tlb.answer[serial] !== ptw_ref::walk(vpn, base, 4'h2).rsp)
+      fail($sformatf("walk_reset_same_line: new walk answered %s", decode(tlb.answer[serial])));
+    if (end_index(new_id, l2.ar_edge[second]) < 0) begin
+      fail("walk_reset_same_line: no RLAST of the new read of L");
+    end else begin
+      new_end = l2.end_edge[end_index(new_id, l2.ar_edge[second])];
+      if (tlb.shown_edge[serial] <= new_end)
+        fail($sformatf("walk_reset_same_line: rsp_valid rose at edge %0d, before the RLAST of ID %0d at %0d",
+                       tlb.shown_edge[serial], new_id, new_end));
+    end
+    wait_answer(later, 1000);
+    if (tlb.done(later) && tlb.answer[later] !== ptw_ref::walk(vpn, base, 4'hb).rsp)
+      fail($sformatf("walk_reset_same_line: later walk answered %s", decode(tlb.answer[later])));
+    wait_quiet(10);
+    if (l2.reads_of(stale_line) != 0)
+      fail("walk_reset_same_line: the table of the old entry was read");
+    if (l2.reads_of(line, first) != 2)
+      fail($sformatf("walk_reset_same_line: line L read %0d times", l2.reads_of(line, first)));
+    reg_expect(STATUS, 32'h2, "walk_reset_same_line: STATUS[1] at the end", 32'h2);
+    expect_counters(9, -1, -1, -1, -1, -1, -1, -1, 0, 0, "walk_reset_same_line");
+    check_counter_rules("walk_reset_same_line");
+  endtask
+
   // Each test runs in its own process. This keeps the generated functions small, which
   // shortens the C++ build.
   bit started = 0;
@@ -2811,6 +2987,7 @@ module chinle_ptw_tb;
   initial begin
     wait (started);
     if (test == "resets") begin
+      test_walk_reset_same_line();
       test_resets();
       finished = 1;
     end
@@ -2842,8 +3019,16 @@ module chinle_ptw_tb;
 
   initial begin
     wait (started);
+    if (test == "walk_reset_same_line") begin
+      test_walk_reset_same_line();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
     if (!(test inside {"workload", "random", "merge", "prefetch", "invalidate", "registers", "axi_errors",
-                       "resets", "reset_transfer", "demand_fault", "evict_interleave"})) begin
+                       "resets", "reset_transfer", "demand_fault", "evict_interleave", "walk_reset_same_line"})) begin
       fail($sformatf("unknown test %s", test));
       finished = 1;
     end

@@ -4,7 +4,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 mkdir -p "$out/logs"
 
 period_ns=1.25

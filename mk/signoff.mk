@@ -3,7 +3,13 @@
 SIGNOFF_DIR := $(BUILD)/signoff/chinle_ptw
 FINAL_DB := $(BUILD)/pnr/6_final.odb
 
-.PHONY: signoff signoff-own
+.PHONY: signoff signoff-own power_sources
+
+# Write the bump feed points for IR analysis
+# The table is committed, so this runs only after a change to the grid.
+power_sources: $(PNR_DIR)/2_pdn.odb
+	SOURCES_DB=$< SOURCES_FILE=signoff/chinle_ptw.sources.toml \
+		openroad -no_init -no_splash -exit -threads 1 scripts/power_sources.tcl
 
 # Run the project's own checks on the final layout, keeping every verdict
 signoff-own: $(FINAL_DB) $(BUILD)/pnr/6_final.gds
@@ -12,8 +18,9 @@ signoff-own: $(FINAL_DB) $(BUILD)/pnr/6_final.gds
 	scripts/check_memory_release.sh $(PLATFORM) $(BUILD)/synth/chinle_ptw.v $(BUILD)/pnr/6_final.v || status=1; \
 	echo "signoff: floorplan and scan targets"; \
 	$(MAKE) --no-print-directory check_floorplan CHECK_DB=$(FINAL_DB) || status=1; \
-	echo "signoff: scan flush, reset check, Vt mix"; \
-	$(MAKE) --no-print-directory checks SCAN_DB=$(FINAL_DB) VT_MIX_DB=$(FINAL_DB) || status=1; \
+	echo "signoff: scan flush, reset check, Vt mix, clock tree"; \
+	$(MAKE) -k --no-print-directory checks SCAN_DB=$(FINAL_DB) VT_MIX_DB=$(FINAL_DB) \
+		CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(BUILD)/pnr/6_final.spef || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: an own check failed"; fi; \
 	exit $$status
 

@@ -1,4 +1,4 @@
-include = "signoff/chinle_ptw.limits.toml"
+include = ["signoff/chinle_ptw.limits.toml", "signoff/chinle_ptw.sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -54,6 +54,33 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after global placement"
+
+# fixed AXI read fields and reserved response bits
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]",
+         "axi_arlen", "axi_arsize", "axi_arburst",
+         "rsp_data[54]", "rsp_data[55]", "rsp_data[56]", "rsp_data[57]", "rsp_data[58]",
+         "rsp_data[59]", "rsp_data[60]", "rsp_data[61]", "rsp_data[62]", "rsp_data[63]"]
+reason = "every read is one aligned 64-byte line in two 256-bit beats (INCR), and rsp_data bits 63:54 are reserved as 0"
+
+# register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_bridge.request_level", "u_cfg_bridge.acknowledge_level"]
+reason = "four-phase handshake levels, each into a two-flop ptw_sync in the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge.held_write", "u_cfg_bridge.held_addr", "u_cfg_bridge.held_wdata"]
+to = ["u_cfg_bridge.access_write", "u_cfg_bridge.access_addr", "u_cfg_bridge.access_wdata"]
+reason = "held by the cfg side while the request level is high, and loaded on the walk side only when its synchronized request level rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge.held_rdata"]
+to = ["u_cfg_bridge.cfg_rdata"]
+reason = "held by the walk side while the acknowledge level is high, and loaded on the cfg side only when its synchronized acknowledge level rises"
 
 # resets
 [[crossing]]

@@ -4,12 +4,14 @@ CHECKS_DIR := $(BUILD)/checks
 CHECK_THREADS := 4
 SCAN_DB ?= $(BUILD)/pnr/3_place.odb
 VT_MIX_DB ?= $(BUILD)/pnr/3_place.odb
+CLOCK_DB ?= $(BUILD)/pnr/6_final.odb
+CLOCK_SPEF ?= $(BUILD)/pnr/6_final.spef
 RESET_X_NETLIST ?= $(BUILD)/synth/chinle_ptw.v
 CELL_MODEL_FILES := scripts/cell_models.sh tests/icg_cell.v $(MODEL_FILES) $(BUILD)/stamps/platform.sha256
 
-.PHONY: checks scan_flush check_reset_x check_vt_mix
+.PHONY: checks scan_flush check_reset_x check_vt_mix check_clock_tree
 
-checks: scan_flush check_reset_x check_vt_mix
+checks: scan_flush check_reset_x check_vt_mix check_clock_tree
 	@echo "checks: every check passed"
 
 # Record a check as passed only when its script succeeds
@@ -56,3 +58,19 @@ $(CHECKS_DIR)/vt_mix.pass: $(BUILD)/stamps/vt_mix.sha256
 
 check_vt_mix: $(CHECKS_DIR)/vt_mix.pass
 	@echo "vt_mix: $(VT_MIX_DB) passed, $$(cut -d' ' -f3- $<)"
+
+# Measure clock skew and insertion delay at both corners
+# Each corner is timed in a session of its own, and the fast one runs even
+# when the slow one fails. SDC_FILE is set in pnr.mk, which is read after this
+# file, so the stamp expands its name only when it runs.
+$(eval $(call content_stamp,clock_tree,scripts/check_clock_tree.tcl flow/load.tcl $$(SDC_FILE) $(CLOCK_DB) $(CLOCK_SPEF)))
+
+CLOCK_CHECK = PLATFORM=$(PLATFORM) THREADS=$(CHECK_THREADS) CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) \
+	CLOCK_DIR=$(CHECKS_DIR)/clock_tree SDC_FILE=$(SDC_FILE) \
+	openroad -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/check_clock_tree.tcl
+
+$(CHECKS_DIR)/clock_tree.pass: $(BUILD)/stamps/clock_tree.sha256 $(PLATFORM)/.done
+	$(call run_check,( status=0; for corner in slow fast; do CLOCK_CORNER=$$corner $(CLOCK_CHECK) || status=1; done; [ $$status = 0 ] && echo "clock_tree: PASS at slow and fast"; exit $$status ),clock_tree)
+
+check_clock_tree: $(CHECKS_DIR)/clock_tree.pass
+	@echo "clock_tree: $(CLOCK_DB) passed at slow and fast, figures in $(CHECKS_DIR)/clock_tree"

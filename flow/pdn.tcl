@@ -12,13 +12,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard-cell grid
-# The block is fed from above, so its supply pins are the M9 straps.
+# The block is fed from above, so its supply pins are the M9 straps. M6 and
+# M7 straps at a 21.6 um pitch left 4% of static drop on VSS with bump
+# feeds, mostly in the macro channels and at the tag macros, so they run at
+# the 10.8 um pitch of M8 and M9.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.04 -pitch 4.32 -offset 1.5
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 10.512 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 10.256 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
 

@@ -30,10 +30,18 @@ estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
 
 # Repair on routed wires
+# Extracted wires of run 4 left 30 pins over the slow corner's 320 ps slew
+# limit, by up to 100 ps, so slew and capacitance are repaired with a margin
+# before timing.
+repair_design -slew_margin 20 -cap_margin 20
+
+# Repair setup, then hold
+# Run 4 lost 40 ps of setup and 12 ps of hold from these estimates to the
+# extracted wires of the detailed route, so the margins cover that change.
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -setup -setup_margin 40 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 15
 
 # Reroute the moved cells
 global_route -start_incremental

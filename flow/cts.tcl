@@ -101,10 +101,12 @@ foreach inst [$block getInsts] {
 }
 puts "cts: upsized $gates clock gates to ICGx4_ASAP7_75t_L"
 
-# Widen the trunk
-# The rule covers the clock layers only. Doubled M2 and M3 at the buffer pins
-# break the rectangle-only rule of those layers, which the router cannot mend.
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+# Space the trunk
+# The rule doubles the spacing on the clock layers and keeps the default
+# width. Every layer from M2 to M7 allows only rectangles and widths from a
+# table, and a doubled width left rectangle-only markers at each via of the
+# trunk that the router could not mend.
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 foreach net [list clk_walk clk_walk_trunk] {
     assign_ndr -ndr clock_trunk -net $net
 }

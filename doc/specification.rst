@@ -400,6 +400,30 @@ on a trunk to a root at the centre of the strip. The macros' clock pins
 are on the register tree. ``clk_cfg`` drives only the west end. In the
 shift mode both clocks run at 10 ns with ``scan_en`` high.
 
+The clock tree is held to these targets on the final layout, with
+extracted parasitics and one corner loaded at a time. Skew is the spread
+of the late arrivals over every register and macro clock pin of the
+clock, and insertion delay is the latest arrival.
+``scripts/check_clock_tree.tcl`` (``make check_clock_tree``) measures
+them, and sign-off itself holds the clock-pin slew to 60 ps at the
+typical corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - skew, SS and FF
+     - insertion delay, SS
+     - insertion delay, FF
+   * - ``clk_walk``
+     - 125 ps (10% of the period)
+     - 600 ps
+     - 400 ps
+   * - ``clk_cfg``
+     - 50 ps
+     - 200 ps
+     - 200 ps
+
 Only these signals cross between the clocks:
 
 .. list-table::
@@ -774,10 +798,13 @@ decoder.
      - followpin rails
    * - M5
      - straps tying the rails to the macros' M4 power stripes
+   * - M5
+     - 0.12 um straps, 4.32 um pitch for each rail, over the macros too
    * - M6, M7
-     - sparse straps
+     - 0.288 um and 0.544 um straps, 10.8 um pitch for each rail
    * - M8, M9
-     - mesh, with the block's supply pins on M9
+     - 1.6 um mesh, 10.8 um pitch for each rail, with the block's supply
+       pins on M9
 
 Static IR drop must stay within 2% on VDD and on VSS, which is 14 mV at
 the typical corner (0.7 V) used for the analysis. The chip's bumps are
@@ -785,9 +812,42 @@ modelled as 16 um pads, each rail on a 50 um grid with the two rails
 staggered by 25 um, feeding the M9 straps under each pad. Macro power is
 taken as 2.0 mW for each 256x128 and 0.8 mW for each 256x34, 17.6 mW in
 all, and cell power comes from the workload activity on the final
-netlist, which has not been run yet. The 2% covers this block from its
-M9 pins down. The chip's grid above them adds its own drop and is
-budgeted separately by integration.
+netlist. The 2% covers this block from its M9 pins down. The chip's grid
+above them adds its own drop and is budgeted separately by integration.
+The feed points are generated from the M9 straps by
+``scripts/power_sources.tcl`` (``make power_sources``) into
+``signoff/chinle_ptw.sources.toml``.
+
+M6 and M7 first had a 21.6 um pitch. On the layout of run 4 (47 mW) that
+grid dropped 2.4% on VDD and 4.0% on VSS from the bumps, worst in the
+macro channels and at the tag macros, where the current climbs through
+M5 to the nearest M6 strap. At the 10.8 um pitch the same layout dropped
+1.5% on VDD and 1.6% on VSS (runs/005). Widening M5 to 0.216 um as well
+gained only 0.1 point and would take north-south tracks over the macros,
+so M5 stays at 0.12 um.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 439a1aa, the last change to ``rtl/``. From
+then on an RTL change needs a reason from a report, a review row or a
+failing test, named in its commit message. The frozen netlist has 49,956
+cells and 5,798.2 um² after synthesis, the figure used for the outline
+above, so the outline stands as a limit for every later layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - limit
+   * - die width
+     - 331.344 um
+   * - die height
+     - 113.130 um
+   * - die area
+     - 37,484.9 um²
+   * - core
+     - 327.024 um x 108.810 um, 35,583.5 um²
 
 Timing budgets
 --------------
@@ -870,22 +930,25 @@ idle response at its exact edge.
    * - ``invalidate``
      - invalidate-all while reads are outstanding and walks drain,
        requests offered during the sweep
-   * - ``regs``
+   * - ``registers``
      - register port, enables, counters, ERROR record and clear
-   * - ``axi_error``
+   * - ``axi_errors``
      - SLVERR on beat 1, DECERR on beat 2, with merged waiters
-   * - ``reset``
-     - each reset alone in mid-traffic and both together, at the minimum
-       lengths, from a random start state, in each cycle of a register
-       transfer, and an access in the first cycle after each reset
+   * - ``resets``
+     - a walk reset alone with a read of the same line outstanding (the
+       line is read again on another ID, the old beats are dropped), then
+       each reset alone in mid-traffic and both together, at the minimum
+       lengths, from a random start state, and an access in the first
+       cycle after each reset
+   * - ``reset_transfer``
+     - each reset in each cycle of a register transfer
    * - ``demand_fault``
      - invalid to valid and access flag 0 to 1 with no invalidate,
        a fault delivered by a joined read
-   * - ``eviction``
+   * - ``evict_interleave``
      - a new tag that is not a bit-superset of the old one, then
-       invalidate-all and a walk that must miss
-   * - ``interleave``
-     - beats A0 B0 A1 B1 with a request taken at the edge A completes
+       invalidate-all and a walk that must miss, and beats A0 B0 A1 B1
+       with a request taken at the edge A completes
 
 The workload run prints these figures, which sign-off judges.
 

@@ -65,3 +65,14 @@ only from routed runs.
      - 59,911
      - 7,295
      - 004_detailed_route.rst
+   * - 5
+     - run 4's layout, sign-off checks and regridded copies
+     - sign-off checks without DRC and LVS
+     - −29.8
+     - −237.4
+     - −7.6 at FF, −0.2 at TT
+     - 0
+     - 27 (signoff routing check)
+     - 59,911
+     - 7,295.2
+     - 005_signoff_on_run_4.rst

@@ -97,3 +97,16 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/late_wake.patch"
 fails = "bench"
+
+# die outline at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 37485
+
+[[goal]]
+figure = "die_width_um"
+max = 331.344
+
+[[goal]]
+figure = "die_height_um"
+max = 113.130

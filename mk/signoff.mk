@@ -25,8 +25,9 @@ signoff-own: $(FINAL_DB) $(BUILD)/pnr/6_final.gds
 	exit $$status
 
 # Rebuild every stage, then run the sign-off command and the own checks
+# SIGNOFF_FLAGS passes options such as --record to the command.
 signoff: $(FINAL_DB) $(BUILD)/pnr/6_final.gds
 	@status=0; \
-	signoff run signoff/chinle_ptw.toml -j $(THREADS) || status=1; \
+	signoff run signoff/chinle_ptw.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status

@@ -24,14 +24,15 @@ $(PNR_DIR)/6_final.odb: $(BUILD)/stamps/pnr_final.sha256 $(PNR_DIR)/5_2_route.od
 $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v: $(PNR_DIR)/6_final.odb
 
 # Stream the GDS
-# KLayout reads the kit's technology file of the memory-release copy, and the
+# KLayout takes the format from the file name, so the temporary file ends
+# in .gds. It reads the kit's technology file of the memory-release copy, and the
 # script hands it absolute LEF paths because the file's own are relative.
 $(PNR_DIR)/6_final.gds: $(BUILD)/stamps/pnr_gds.sha256 $(PNR_DIR)/6_final.def
 	@echo "pnr: streaming $@, log in $(PNR_DIR)/logs/6_gds.log"
 	@$(KLAYOUT) -zz -rd platform=$(PLATFORM) -rd def_file=$(PNR_DIR)/6_final.def \
-		-rd out_file=$@.new -r scripts/stream_gds.py > $(PNR_DIR)/logs/6_gds.log 2>&1 || { \
-		tail -20 $(PNR_DIR)/logs/6_gds.log; rm -f $@.new; echo "pnr: GDS stream failed"; exit 1; }
-	@mv $@.new $@
+		-rd out_file=$(@:.gds=.new.gds) -r scripts/stream_gds.py > $(PNR_DIR)/logs/6_gds.log 2>&1 || { \
+		tail -20 $(PNR_DIR)/logs/6_gds.log; rm -f $(@:.gds=.new.gds); echo "pnr: GDS stream failed"; exit 1; }
+	@mv $(@:.gds=.new.gds) $@
 	@tail -3 $(PNR_DIR)/logs/6_gds.log
 
 .PHONY: cts grt route final gds

@@ -219,16 +219,20 @@ set max_layer [$block getMaxRoutingLayer]
 result block_layers [expr {$max_layer <= [[$tech findLayer M7] getRoutingLevel] && $min_layer >= 1}] \
     "database routing levels $min_layer to $max_layer"
 set upper_signal 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] eq "POWER" || [$net getSigType] eq "GROUND"} {
         continue
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[regexp {^M[89]$} [[$shape getTechLayer] getName]]} {
-                incr upper_signal
-            }
+    if {$wire eq "NULL"} {
+        continue
+    }
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [regexp {^M[89]$} [$layer getName]]} {
+            incr upper_signal
         }
     }
 }

@@ -13,3 +13,11 @@ module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
 
   assign GCLK = CLK & enable_latched;
 endmodule
+
+// The clock tree stage upsizes every gate to this cell, which has the same function.
+module ICGx4_ASAP7_75t_L (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+
+  ICGx1_ASAP7_75t_R u_gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+endmodule

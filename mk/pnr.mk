@@ -47,7 +47,8 @@ check_floorplan: $(CHECK_DB)
 
 # Layout picture of the placed design, by unit
 PICTURE ?= runs/images/place.png
+PICTURE_STAGE ?= 3_place
 .PHONY: picture
-picture: $(PNR_DIR)/3_place.odb
-	echo "read_db $(PNR_DIR)/3_place.odb; write_def $(PNR_DIR)/3_place.def" | $(OPENROAD) > /dev/null
-	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(PLATFORM) $(PNR_DIR)/3_place.def $(PICTURE)
+picture: $(PNR_DIR)/$(PICTURE_STAGE).odb
+	echo "read_db $<; write_def $(PNR_DIR)/$(PICTURE_STAGE).def" | $(OPENROAD) > /dev/null
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(PLATFORM) $(PNR_DIR)/$(PICTURE_STAGE).def $(PICTURE)

@@ -53,11 +53,17 @@ for match in re.finditer(pattern, components):
     width, height = size[master]
     if orient in ("E", "W", "FE", "FW"):
         width, height = height, width
+    if master.startswith(("FILLER", "DECAP")):
+        continue
     if master.startswith("fakeram"):
         unit = "macros"
     elif master.startswith("TAPCELL"):
         unit = "taps"
-    elif "/" in name:
+    elif name.startswith(("clkbuf", "clkload", "clk_walk", "clk_cfg")):
+        unit = "clock tree"
+    elif name.startswith("u_reset"):
+        unit = "resets"
+    elif re.match(r"[^\\]+/", name):
         unit = name.split("/")[0]
     else:
         unit = "top level"
@@ -73,6 +79,10 @@ print(f"layout_picture: {count} components")
 # colour the layers and save
 palette = ["#1f77b4", "#ff7f0e", "#2ca02c", "#d62728", "#9467bd", "#8c564b", "#e377c2",
            "#17becf", "#bcbd22", "#000000", "#aec7e8", "#ffbb78", "#98df8a"]
+fixed_colors = {"macros": "#808080", "taps": "#d0d0d0", "die": "#000000", "u_slots": "#1f77b4",
+                "u_fill": "#8c564b", "u_decode_fill": "#d62728", "u_read": "#bcbd22", "u_lookup": "#e377c2",
+                "u_decode_lookup": "#9467bd", "u_regs": "#000000", "u_cfg_bridge": "#2ca02c",
+                "clock tree": "#ff7f0e", "top level": "#17becf", "resets": "#ffbb78"}
 view = lay.LayoutView()
 view.show_layout(layout, False)
 view.set_config("background-color", "#ffffff")
@@ -80,7 +90,7 @@ view.clear_layers()
 for index, (unit, layer_index) in enumerate(sorted(layer_of.items(), key=lambda item: item[1])):
     node = lay.LayerPropertiesNode()
     node.source = f"{layout.get_info(layer_index).layer}/0"
-    color = {"macros": "#808080", "taps": "#d0d0d0", "die": "#000000"}.get(unit, palette[index % len(palette)])
+    color = fixed_colors.get(unit, palette[index % len(palette)])
     node.fill_color = int(color[1:], 16)
     node.frame_color = int(color[1:], 16)
     node.dither_pattern = 1 if unit == "die" else 0

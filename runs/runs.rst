@@ -76,3 +76,14 @@ only from routed runs.
      - 59,911
      - 7,295.2
      - 005_signoff_on_run_4.rst
+   * - 6
+     - e4853e7 to routing, 3364b3b after it
+     - make signoff from a clean checkout
+     - +6.5 (extracted)
+     - 0
+     - −7.9 at FF (extracted)
+     - 0
+     - 0
+     - 63,383
+     - 7,559.5
+     - 006_first_full_signoff.rst

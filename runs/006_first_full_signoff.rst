@@ -74,3 +74,9 @@ failed:
 The six hold misses at FF are scan-shift and macro write-data paths,
 which lost up to 23 ps of hold from the global-route estimate to the
 extracted wires. They are for the ECO stage.
+
+``make handoff`` then built every hand-off view from this layout in the
+same clone: GDS, LEF, Liberty at SS, TT and FF (each in a session with
+one corner loaded), the netlist, SPEF, the SDC of each mode and the pin
+order file. A clean clone of commit 5da9c6c passed ``.ci/run``
+with an empty HOME in 7 min 50 s.

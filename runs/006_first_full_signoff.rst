@@ -80,3 +80,8 @@ same clone: GDS, LEF, Liberty at SS, TT and FF (each in a session with
 one corner loaded), the netlist, SPEF, the SDC of each mode and the pin
 order file. A clean clone of commit 5da9c6c passed ``.ci/run``
 with an empty HOME in 7 min 50 s.
+
+``make signoff-own`` was run again in the clone at commit 231c687, with
+the two script fixes, on the same layout. The memory release, floorplan,
+scan flush, four-state reset and Vt mix checks passed, and the clock tree
+check failed on the skew at SS as before.

@@ -87,3 +87,14 @@ only from routed runs.
      - 63,383
      - 7,559.5
      - 006_first_full_signoff.rst
+   * - 7
+     - scratch hold ECO scripts on run 6's routed database
+     - detailed route and extraction of the ECO
+     - +6.5 (OpenROAD, extracted)
+     - 0
+     - −3.7 at FF (OpenROAD, extracted)
+     - 0
+     - 0
+     - 63,395
+     - not counted
+     - 007_hold_eco_trials.rst

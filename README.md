@@ -70,8 +70,10 @@ the flow from synthesis to GDS with eight scan chains, the designed clock
 tree and a bump-fed power grid. The hand-off views build with
 `make handoff`.
 
-Open: the six hold misses at FF, for the ECO stage, and the clk_walk skew
-at SS, 1.7 ps over its target.
+Open: the six hold misses at FF and the clk_walk skew at SS, 1.7 ps over
+its target. The flow has no ECO stage yet. A scratch hold repair on the
+routed database of run 6 (run 7) routed clean and left the worst hold at
+FF at −3.7 ps, on a macro write-data pin.
 
 ## Tools
 

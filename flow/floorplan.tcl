@@ -46,22 +46,19 @@ if {[dict size $data_macros] != 8 || [dict size $tag_macros] != 2} {
 puts [format "floorplan: 10 macros, %.2f um2" $macro_area]
 
 # Size the core
-# Standard cells and macros fill half the core, and the core is three times as
-# wide as it is tall. Height snaps to the row and width to both the site and the
-# M5 track pitch, so the ratio moves by well under a percent.
+# The outline is frozen at the RTL freeze. It was sized from run 2's cell area
+# for half the core and a 3:1 strip, and later RTL changes must fit in it, so
+# the synthesized area only sets the utilization reported here.
 set stream [open $::env(AREA_FILE)]
 set cell_area [string trim [read $stream]]
 close $stream
 if {![string is double -strict $cell_area] || $cell_area <= 0} {
     error "floorplan: $::env(AREA_FILE) holds no area"
 }
-set utilization 0.50
-set aspect 3.0
 set row_height 0.270
 set column_step 0.432
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $column_step) * $column_step}]
+set core_height [expr {403 * $row_height}]
+set core_width [expr {757 * $column_step}]
 set margin 2.160
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -94,3 +94,8 @@ min = 0.95
 [[goal]]
 figure = "bench_fill_cycles_per_line"
 max = 2.0
+
+# outline at RTL freeze: 50% starting utilization, 3:1 strip
+[[goal]]
+figure = "die_area_um2"
+max = 37485

@@ -100,10 +100,6 @@ fails = "bench"
 
 # die outline at RTL freeze
 [[goal]]
-figure = "die_area_um2"
-max = 37485
-
-[[goal]]
 figure = "die_width_um"
 max = 331.344
 

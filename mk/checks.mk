@@ -74,3 +74,17 @@ $(CHECKS_DIR)/clock_tree.pass: $(BUILD)/stamps/clock_tree.sha256 $(PLATFORM)/.do
 
 check_clock_tree: $(CHECKS_DIR)/clock_tree.pass
 	@echo "clock_tree: $(CLOCK_DB) passed at slow and fast, figures in $(CHECKS_DIR)/clock_tree"
+
+# Count the cells added after placement, and list the worst setup paths
+# Both are reports for the run records, not pass or fail checks.
+ADDED_AFTER_DB ?= $(BUILD)/pnr/6_final.odb
+.PHONY: added_cells setup_paths
+added_cells:
+	@mkdir -p $(CHECKS_DIR)
+	BEFORE_DB=$(BUILD)/pnr/3_place.odb AFTER_DB=$(ADDED_AFTER_DB) \
+		openroad -no_init -no_splash -exit -threads 1 scripts/added_cells.tcl | tee $(CHECKS_DIR)/added_cells.txt
+
+setup_paths:
+	@mkdir -p $(CHECKS_DIR)
+	SETUP_DB=$(CLOCK_DB) SETUP_SPEF=$(CLOCK_SPEF) SDC_FILE=$(SDC_FILE) PLATFORM=$(PLATFORM) THREADS=$(CHECK_THREADS) \
+		openroad -no_init -no_splash -exit scripts/setup_paths.tcl | tee $(CHECKS_DIR)/setup_paths.txt

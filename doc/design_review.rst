@@ -4,7 +4,7 @@ Chinle-PTW design review
 Readers who had only the requirements and the plan worked concrete cases
 through the plan and reported each fault that they could demonstrate with
 a failing case. The plan was then fixed, and the revised plan went through
-the same kind of review, which added rows R2-1 to R2-3. Entries marked
+the same kind of review, which added rows R2-1 to R2-6. Entries marked
 planned name a test or run that does not exist yet.
 
 .. list-table::
@@ -217,6 +217,60 @@ planned name a test or run that does not exist yet.
      - ``demand_fault``: the walk returns the new valid translation after
        one more read (passes). Message model: a fault comes only from a
        read issued after the walk was taken (holds).
+   * - R2-4
+     - serious
+     - A walk reset alone takes effect while ``axi_arvalid`` is high and
+       ``axi_arready`` is low. Clearing the AR register would withdraw a
+       read that AXI requires to stay offered, and a read that is kept
+       but not counted as outstanding lets its ID be given to a new read
+       before its RLAST, whose beats would then wake the wrong walk.
+     - The AR register is cleared only at power-on, so the read stays
+       offered until ``axi_arready`` and sets its outstanding bit at the
+       handshake. An ID is not free while it is on AR.
+     - ``invalidate``: a read offered with ``axi_arready`` low when a walk
+       reset acts, on each of the eight IDs, stays on AR for 40 cycles
+       after the sweep while a new walk misses, and its ID is not reused
+       before its RLAST (passes). A copy of the RTL that clears the AR
+       register at a walk reset, and one that frees the ID on AR, each
+       fail this run. ``resets`` does not catch either copy.
+   * - R2-5
+     - serious
+     - Two walks carry the same requester tag. The older one misses and
+       waits on the L2, the younger one hits and answers first. The
+       response holds no VPN or slot, so the requester takes it for the
+       older miss and loads the wrong translation.
+     - A finished walk may respond only when no older busy walk has its
+       tag, so walks of one tag respond in the order of acceptance. Walks
+       with different tags still respond out of order.
+     - ``merge``: a hit of tag 6 taken behind a held miss of tag 6 is not
+       answered before the miss, a hit of tag 7 in the same place is, and
+       of three walks of tag 8 the middle one finishes first and still
+       answers second, with a hit of tag 9 passing all three (passes).
+       The testbench checks in every run that each response belongs to
+       the oldest open walk of its tag. With the RTL change reverted,
+       ``merge`` and ``workload`` fail. A separate harness written
+       from the requirements and the change alone passed 540 runs and
+       found one weakness, listed in ``tests/cases/equal_tag_order.rst``:
+       held walks of one tag can fill every slot and hold back requests
+       of other tags.
+   * - R2-6
+     - serious
+     - A level 0 table maps itself (a self-mapping entry), so one 64-byte
+       line is a level 0 line for one walk and a level 3 line for
+       another, and both can be parked on one read. If the fill decoded
+       the line at the level of the walk that issued the read, or if the
+       level took part in the tag compare, one walk would take a table
+       descriptor as a page or the reverse, or the line would be read and
+       held twice.
+     - None needed. The fill decoder's results do not depend on the
+       level and each slot applies its own, and the level in the tag word
+       takes no part in the compare, so the line is held once.
+     - ``merge``: a level 0 read in flight joined by a level 3 lookup, and
+       the reverse, each with one read of the line, MERGED up by one and
+       both walks answered as the model walks them, then the cached line
+       hit at the other level with exact edges and no read (passes). A
+       copy of the RTL whose tag compare includes the level fails this
+       run.
    * - M-1
      - minor
      - Found by the message model. After a walk reset alone the in-flight
@@ -229,4 +283,5 @@ planned name a test or run that does not exist yet.
        addresses across the reset.
      - Message model invariant "one read of a line on the bus", reads left
        by a walk reset aside (holds). Bench case
-       ``tests/cases/walk_reset_same_line.rst`` (planned).
+       ``tests/cases/walk_reset_same_line.rst``, run at the start of
+       ``resets`` (passes).

@@ -199,15 +199,23 @@ on ``req_valid`` in the same cycle.
 
 Each accepted request becomes one independent walk, and every accepted
 walk gets exactly one response unless a walk reset discards it. Walks
-complete out of order. The tag is not interpreted: two walks with the
-same tag are both walked and both answered, in either order.
+complete out of order, except that walks with the same tag respond in
+the order in which they were accepted, as AXI returns the transactions of
+one ID. The tag is not otherwise interpreted: two walks with the same tag
+are both walked and both answered.
 
 Translation response
 --------------------
 
 A response is taken at an edge where ``rsp_valid`` and ``rsp_ready`` are
-both high. While ``rsp_valid`` is high, ``rsp_data`` is stable. When
-several walks are finished, the oldest accepted one is offered first.
+both high. While ``rsp_valid`` is high, ``rsp_data`` is stable. A
+finished walk may respond only when no older walk that is still busy
+has its tag; a walk waits for the response of an older walk with its
+tag, whether or not that walk has finished. Among the finished walks that
+may respond, the oldest accepted one is offered first. Walks with
+different tags therefore still respond out of order, and a requester that
+keeps two walks of one tag outstanding gets their answers in the order of
+its requests, since ``rsp_data`` carries neither the VPN nor a slot.
 
 .. list-table::
    :header-rows: 1
@@ -555,7 +563,9 @@ Cases where requests meet
        is not installed; AXI_ERRORS counts one and ERROR records it if
        empty
    * - two requests with the same tag
-     - both are walked and answered, in either order
+     - both are walked, and they are answered in the order of acceptance:
+       a younger walk that finishes first holds its response until the
+       older one has responded. Walks with different tags are not held
    * - a register access during a walk reset
      - it completes after the walk domain leaves reset; a write that was
        in progress when the reset took effect is applied again afterwards

@@ -125,6 +125,13 @@ registered at D is moved into the response register at D+1, where
 ``rsp_valid`` rises (R = 1). A walk that hits at all four levels therefore
 answers at E0+17.
 
+A finished walk is moved into the response register only when no older
+busy walk has its tag, so that walks with one tag respond in the order of
+acceptance (review R2-5). The compare runs over the 16 slot tags in the
+cycle before the load. A walk held so waits on the older walk's response,
+not on its descriptor, and the latencies above count to the registered
+descriptor, which an ordering wait never delays.
+
 A lookup selected at S that misses is known at S+2. At S+3 the slot parks
 on an in-flight read or takes an ID and a read queue entry, and with the
 queue empty ``axi_arvalid`` rises at S+4. A fill whose last beat is taken
@@ -907,8 +914,9 @@ written from *Chinle-PTW interface*, whose function walks the tables in a
 memory image and returns the translation exactly as ``rsp_data`` encodes
 it. The self-checking testbench (``tb/chinle_ptw_tb.sv``) is written from
 the interface page by an engineer other than the RTL's author. It checks
-every response against the model, every port protocol rule, and every
-idle response at its exact edge.
+every response against the model, the acceptance order of the responses
+of walks with one tag, every port protocol rule, and every idle response
+at its exact edge.
 
 .. list-table::
    :header-rows: 1
@@ -924,12 +932,16 @@ idle response at its exact edge.
      - random walks over random tables: blocks at levels 1 and 2,
        contiguous hints, aligned runs of equal attributes, every fault
    * - ``merge``
-     - walks waiting on one read, lookups racing a completing line
+     - walks waiting on one read, lookups racing a completing line, walks
+       of one tag held behind an older miss while another tag passes, and
+       one line needed at level 0 and level 3 through a self-mapping entry,
+       in flight and cached
    * - ``prefetch``
      - hits saturating the select with one level 3 miss
    * - ``invalidate``
      - invalidate-all while reads are outstanding and walks drain,
-       requests offered during the sweep
+       requests offered during the sweep, and a read offered with
+       ``axi_arready`` low across a walk reset on each of the eight IDs
    * - ``registers``
      - register port, enables, counters, ERROR record and clear
    * - ``axi_errors``
@@ -960,7 +972,9 @@ The workload run prints these figures, which sign-off judges.
      - limit
    * - ``hit_latency_cycles``
      - acceptance to ``rsp_valid``, less R and the continuations, the
-       largest over loaded hits
+       largest over loaded hits. The bench fails the run if a measured
+       walk was taken while another walk of its tag was open, so no wait
+       for the response order enters the figure.
      - at most 5
    * - ``fill_wake_cycles``
      - last beat to ``rsp_valid``, less R

@@ -199,6 +199,15 @@ package ptw_ref;
     return image.walk(vpn, base, tag);
   endfunction
 
+  // Walks of one tag respond in the order of acceptance, so a response belongs to the oldest
+  // open walk that carries its tag. open_tag lists the open walks' tags, oldest first.
+  function automatic int response_owner(bit [3:0] open_tag [$], bit [3:0] tag);
+    foreach (open_tag[i])
+      if (open_tag[i] == tag)
+        return i;
+    return -1;
+  endfunction
+
   // Descriptor builders
   function automatic bit [63:0] table_descriptor(bit [27:0] next_page, bit [4:0] table_bits = 5'd0);
     return {table_bits, 11'd0, 8'd0, next_page, 10'd0, 2'b11};
@@ -359,6 +368,23 @@ package ptw_ref;
     if (w.rsp[53:49] != 5'd0) begin
       $display("MODEL page beside the odd one: got span %0d, expected 0", w.rsp[53:49]);
       errors++;
+    end
+
+    // owner of a response among open walks of repeated tags
+    begin
+      bit [3:0] open_tag [$];
+      open_tag = '{4'h3, 4'h5, 4'h3, 4'h5};
+      if (response_owner(open_tag, 4'h5) != 1 || response_owner(open_tag, 4'h3) != 0 ||
+          response_owner(open_tag, 4'h7) != -1) begin
+        $display("MODEL response owner: got %0d %0d %0d, expected 1 0 -1", response_owner(open_tag, 4'h5),
+                 response_owner(open_tag, 4'h3), response_owner(open_tag, 4'h7));
+        errors++;
+      end
+      void'(open_tag.pop_front());
+      if (response_owner(open_tag, 4'h3) != 1) begin
+        $display("MODEL response owner after the oldest answered: got %0d, expected 1", response_owner(open_tag, 4'h3));
+        errors++;
+      end
     end
 
     image.clear();

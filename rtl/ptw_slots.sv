@@ -97,13 +97,16 @@ module ptw_slots
   logic [WALK_SLOTS-1:0] done;
   logic [WALK_SLOTS-1:0] candidate;
   logic [WALK_SLOTS-1:0] picked;
+  logic [WALK_SLOTS-1:0] eligible;
   logic [WALK_SLOTS-1:0] older [WALK_SLOTS];
+  logic [WALK_SLOTS-1:0] same_tag [WALK_SLOTS];
   logic [PAIRS-1:0]      age;
 
   // Slot contents
   logic [1:0]        level [WALK_SLOTS];
   logic [27:0]       address [WALK_SLOTS];
   logic [8:0]        index [WALK_SLOTS];
+  logic [3:0]        tag [WALK_SLOTS];
   logic [63:0]       response [WALK_SLOTS];
 
   logic              rsp_load;
@@ -195,11 +198,27 @@ module ptw_slots
     assign older[low][low] = 1'b0;
   end
 
+  // Equal tags
+  // same_tag[slot] marks the other slots that hold the slot's request tag. A
+  // slot's tag is written one edge after acceptance, and until then it may
+  // hold an old walk's tag; that slot is then the youngest, so the comparison
+  // is only read while it could not yet matter.
+  for (genvar low = 0; low < WALK_SLOTS; low++) begin : g_tag_row
+    for (genvar high = low + 1; high < WALK_SLOTS; high++) begin : g_tag_pair
+      assign same_tag[low][high] = tag[low] == tag[high];
+      assign same_tag[high][low] = same_tag[low][high];
+    end
+    assign same_tag[low][low] = 1'b0;
+  end
+
   // Pick the oldest candidate and the oldest finished walk
+  // A finished walk may respond only when no older busy walk has its tag, so
+  // that walks with one tag respond in the order of acceptance (review R2-5).
   for (genvar slot = 0; slot < WALK_SLOTS; slot++) begin : g_pick
     assign candidate[slot] = pending[slot] | (waiting[slot] & resource_ready);
     assign cont_slot[slot] = candidate[slot] & ~|(candidate & older[slot]);
-    assign picked[slot] = done[slot] & ~|(done & older[slot]);
+    assign eligible[slot] = done[slot] & ~|(busy & older[slot] & same_tag[slot]);
+    assign picked[slot] = eligible[slot] & ~|(eligible & older[slot]);
   end
 
   assign cont_valid = |candidate;
@@ -246,6 +265,7 @@ module ptw_slots
 
     assign level[slot] = slot_level;
     assign address[slot] = slot_address;
+    assign tag[slot] = slot_tag;
 
     assign look = l3_valid & ~l3_probe & l3_slot[slot];
     assign wake = parked[slot] & fill_valid & (slot_wait_id == fill_id);
@@ -403,7 +423,7 @@ module ptw_slots
     if (rst_pending) begin
       rsp_valid <= 1'b0;
     end else if (rsp_load) begin
-      rsp_valid <= |done;
+      rsp_valid <= |eligible;
     end
   end
 

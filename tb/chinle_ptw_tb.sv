@@ -809,6 +809,11 @@ module chinle_ptw_tb;
       w = ptw_ref::walk(i == 0 ? y_vpn : x_vpn, base, 4'h0);
       levels = w.levels;
       latency = tlb.shown_edge[serial] - tlb.accept_edge[serial] - 1 - 4 * (levels - 1);
+
+      // A walk taken behind an open walk of its tag may wait for that walk's response.
+      if (tlb.tag_shared[serial])
+        fail($sformatf("loaded round: walk %0d shared its tag with an open walk, so its latency is not a hit latency",
+                       serial));
       if (latency > 5 || latency < 4)
         fail($sformatf("loaded round: hit latency %0d for a walk taken %0d edges from the last beat", latency,
                        tlb.accept_edge[serial] - f));
@@ -1335,6 +1340,10 @@ module chinle_ptw_tb;
       void'(tlb.offer(vpn_of(3, 4, 5, 66 + i), root, 4'hc));
     wait_quiet(8);
 
+    // equal tags behind an older miss, and one line at two levels
+    tag_order(root);
+    self_map();
+
     // random merges on a small table set
     note("merge: random walks on few lines");
     l2.latency_min = 5;
@@ -1354,6 +1363,215 @@ module chinle_ptw_tb;
     check_counter_rules("merge");
     if (counter[MERGED] == 0)
       fail("merge: MERGED never counted");
+  endtask
+
+  // wait until a request is taken, then a number of cycles more
+  task automatic wait_taken(int serial, int cycles, string what);
+    int start;
+    start = walk_edge;
+    while (!tlb.accept_edge.exists(serial) && walk_edge - start < 400)
+      @(posedge clk_walk);
+    if (!tlb.accept_edge.exists(serial))
+      fail($sformatf("%s: request %0d not taken", what, serial));
+    wait_cycles(cycles);
+  endtask
+
+  // Walks of one tag respond in the order of acceptance. Older walks miss on held lines
+  // while younger walks hit, and a walk of another tag must pass them all.
+  task automatic tag_order(bit [27:0] root);
+    bit [33:0] line_a, line_b;
+    int older, younger, a, b, c, d;
+    for (int i = 0; i < 64; i++)
+      map(root, vpn_of(3, 14, 0, i), 3, page_leaf(28'h0880000 + 28'(i)));
+    idle_walk(vpn_of(3, 14, 0, 0), root, 4'h0, "????", "path of the tag cases");
+
+    // same tag, the younger hit waits
+    note("merge: younger hit behind an older miss of its tag");
+    line_a = line_of(root, vpn_of(3, 14, 0, 16), 3);
+    l2.hold[line_a] = 1;
+    older = tlb.offer(vpn_of(3, 14, 0, 16), root, 4'h6);
+    wait_read_of(line_a, "tag order");
+    younger = tlb.offer(vpn_of(3, 14, 0, 1), root, 4'h6);
+    wait_taken(younger, 60, "tag order");
+    if (tlb.done(younger))
+      fail($sformatf("merge: hit of tag 6 answered %0d edges after it was taken, while the older walk of tag 6 waits on the L2",
+                     tlb.answer_edge[younger] - tlb.accept_edge[younger]));
+    l2.hold.delete(line_a);
+    wait_answer(older);
+    wait_answer(younger);
+    if (tlb.done(older) && tlb.done(younger)) begin
+      if (tlb.shown_edge[younger] < tlb.answer_edge[older])
+        fail($sformatf("merge: younger walk of tag 6 offered at %0d, before the older one responded at %0d",
+                       tlb.shown_edge[younger], tlb.answer_edge[older]));
+      note($sformatf("merge: younger hit of tag 6 offered %0d edges after the older walk responded",
+                     tlb.shown_edge[younger] - tlb.answer_edge[older]));
+    end
+
+    // other tag, the younger hit passes
+    note("merge: younger hit of another tag beside an older miss");
+    line_b = line_of(root, vpn_of(3, 14, 0, 24), 3);
+    l2.hold[line_b] = 1;
+    older = tlb.offer(vpn_of(3, 14, 0, 24), root, 4'h6);
+    wait_read_of(line_b, "tag order");
+    younger = tlb.offer(vpn_of(3, 14, 0, 2), root, 4'h7);
+    wait_taken(younger, 60, "tag order");
+    if (!tlb.done(younger))
+      fail("merge: hit of tag 7 held while an older walk of tag 6 waits on the L2");
+    else
+      note($sformatf("merge: hit of tag 7 offered at E0+%0d beside the held walk of tag 6",
+                     tlb.shown_edge[younger] - tlb.accept_edge[younger]));
+    if (tlb.done(older))
+      fail("merge: walk of tag 6 answered while its line is held");
+    l2.hold.delete(line_b);
+    wait_answer(older);
+
+    // a chain of tag 8 with tag 9 beside it, the middle walk finishing first
+    note("merge: three walks of one tag finishing out of order");
+    line_a = line_of(root, vpn_of(3, 14, 0, 32), 3);
+    line_b = line_of(root, vpn_of(3, 14, 0, 40), 3);
+    l2.hold[line_a] = 1;
+    l2.hold[line_b] = 1;
+    a = tlb.offer(vpn_of(3, 14, 0, 32), root, 4'h8);
+    wait_read_of(line_a, "tag chain");
+    b = tlb.offer(vpn_of(3, 14, 0, 41), root, 4'h8);
+    wait_read_of(line_b, "tag chain");
+    c = tlb.offer(vpn_of(3, 14, 0, 3), root, 4'h8);
+    d = tlb.offer(vpn_of(3, 14, 0, 4), root, 4'h9);
+    wait_taken(d, 60, "tag chain");
+    if (!tlb.done(d))
+      fail("merge: hit of tag 9 held behind walks of tag 8");
+    if (tlb.done(c))
+      fail("merge: hit of tag 8 answered while two older walks of tag 8 wait on the L2");
+    l2.hold.delete(line_b);
+    wait_cycles(60);
+    if (l2.end_edge_of(line_b, tlb.accept_edge[b]) < 0)
+      fail("merge: the second line of the chain did not return");
+    if (tlb.done(b) || tlb.done(c))
+      fail("merge: a finished walk of tag 8 answered before the oldest walk of tag 8");
+    l2.hold.delete(line_a);
+    wait_answer(a);
+    wait_answer(b);
+    wait_answer(c);
+    if (tlb.done(a) && tlb.done(b) && tlb.done(c) &&
+        !(tlb.answer_edge[a] < tlb.answer_edge[b] && tlb.answer_edge[b] < tlb.answer_edge[c]))
+      fail($sformatf("merge: tag 8 answered at edges %0d %0d %0d for walks taken in that order", tlb.answer_edge[a],
+                     tlb.answer_edge[b], tlb.answer_edge[c]));
+    wait_quiet(8);
+  endtask
+
+  // Level 0 table P maps itself at index 501 (a self-mapping entry), so a walk (501, 501, 501, j)
+  // reads line j / 8 of P at level 3, which a walk (j, ...) reads at level 0. The entries
+  // of P are table descriptors with the access flag set, which level 3 takes as pages.
+  // Index 501 keeps the self-mapping line out of the low sets that every other table here uses.
+  task automatic self_map();
+    bit [27:0] table_page, first_table;
+    bit [33:0] self_line, line_up, line_down;
+    bit [31:0] merged_then;
+    int from, low, high;
+    table_page = new_page();
+    ptw_ref::write_word(ptw_ref::entry_address(table_page, 9'd501),
+                        ptw_ref::table_descriptor(table_page) | (64'd1 << 10));
+    self_line = ptw_ref::line_of(ptw_ref::entry_address(table_page, 9'd501));
+
+    // Lines 2 and 3 of P point at eight aligned tables each. Line 2 counts up, so the
+    // level 3 view of it is a run of eight pages, and line 3 counts down.
+    do
+      first_table = new_page();
+    while (first_table[2:0] != 3'd0);
+    next_page = first_table + 28'd16;
+    for (int i = 0; i < 8; i++) begin
+      ptw_ref::write_word(ptw_ref::entry_address(table_page, 9'(16 + i)),
+                          ptw_ref::table_descriptor(first_table + 28'(i)) | (64'd1 << 10));
+      ptw_ref::write_word(ptw_ref::entry_address(table_page, 9'(24 + i)),
+                          ptw_ref::table_descriptor(first_table + 28'(15 - i)) | (64'd1 << 10));
+    end
+    for (int i = 16; i < 32; i++)
+      map(table_page, vpn_of(i, 1, 2, 3), 3, page_leaf(28'h0890000 + 28'(i)));
+    line_up = ptw_ref::line_of(ptw_ref::entry_address(table_page, 9'd16));
+    line_down = ptw_ref::line_of(ptw_ref::entry_address(table_page, 9'd24));
+
+    // check that the tables give the intended lines and pages
+    begin
+      ptw_ref::walk_t up, down;
+      up = ptw_ref::walk(vpn_of(501, 501, 501, 17), table_page, 4'h0);
+      down = ptw_ref::walk(vpn_of(501, 501, 501, 26), table_page, 4'h0);
+      if (up.levels != 4 || up.line[2] != self_line || up.line[3] != line_up || up.rsp[8:6] != 3'd0 ||
+          up.rsp[36:9] != first_table + 28'd1 || up.rsp[53:49] != 5'd3)
+        fail($sformatf("self map: reference gives %s for the level 3 view of line 2", decode(up.rsp)));
+      if (down.levels != 4 || down.line[3] != line_down || down.rsp[36:9] != first_table + 28'd13 ||
+          down.rsp[53:49] != 5'd0)
+        fail($sformatf("self map: reference gives %s for the level 3 view of line 3", decode(down.rsp)));
+      if (ptw_ref::walk(vpn_of(17, 1, 2, 3), table_page, 4'h0).line[0] != line_up ||
+          ptw_ref::walk(vpn_of(25, 1, 2, 3), table_page, 4'h0).line[0] != line_down)
+        fail("self map: reference walks do not start on lines 2 and 3");
+    end
+
+    // cache the self-mapping line
+    note("merge: self-mapping entry");
+    low = tlb.offer(vpn_of(501, 501, 501, 501), table_page, 4'h0);
+    wait_answer(low);
+
+    // level 0 read in flight, a level 3 lookup joins it
+    note("merge: line at level 0 and level 3 at once, level 0 first");
+    from = l2.ar_line.size();
+    reg_read(MERGED, merged_then);
+    l2.hold[line_up] = 1;
+    low = tlb.offer(vpn_of(17, 1, 2, 3), table_page, 4'h1);
+    wait_read_of(line_up, "self map");
+    high = tlb.offer(vpn_of(501, 501, 501, 17), table_page, 4'h2);
+    self_map_parked(low, high, line_up, from, merged_then);
+
+    // level 3 read in flight, a level 0 lookup joins it
+    note("merge: line at level 0 and level 3 at once, level 3 first");
+    from = l2.ar_line.size();
+    reg_read(MERGED, merged_then);
+    l2.hold[line_down] = 1;
+    high = tlb.offer(vpn_of(501, 501, 501, 26), table_page, 4'h3);
+    wait_read_of(line_down, "self map");
+    low = tlb.offer(vpn_of(25, 1, 2, 3), table_page, 4'h4);
+    self_map_parked(high, low, line_down, from, merged_then);
+
+    // both lines cached, looked up at the other level
+    note("merge: line at level 0 and level 3, cached");
+    from = l2.ar_line.size();
+    idle_walk(vpn_of(501, 501, 501, 20), table_page, 4'h5, "hhhh", "level 3 on a line read at level 0");
+    idle_walk(vpn_of(25, 1, 2, 3), table_page, 4'h6, "hhhh", "level 0 on a line read at level 3");
+    idle_walk(vpn_of(501, 501, 501, 31), table_page, 4'h7, "hhhh", "level 3 on a line read at level 3");
+    idle_walk(vpn_of(19, 1, 2, 3), table_page, 4'h8, "hmmm", "level 0 on a line read at level 0");
+
+    // both levels of one line in the select close together
+    for (int offset = 10; offset <= 14; offset++) begin
+      high = tlb.offer(vpn_of(501, 501, 501, 16 + offset % 8), table_page, 4'h9);
+      wait_taken(high, 0, "self map");
+      low = tlb.offer(vpn_of(17, 1, 2, 3), table_page, 4'ha, walk_edge + offset - 1);
+      wait_answer(high);
+      wait_answer(low);
+      wait_quiet(6);
+    end
+    note("self map: level 0 and level 3 lookups of line 2 within a few edges of each other");
+    if (l2.reads_of(line_up, from) != 0 || l2.reads_of(line_down, from) != 0 || l2.reads_of(self_line, from) != 0)
+      fail($sformatf("self map: cached lines read again (%0d, %0d, %0d times)", l2.reads_of(line_up, from),
+                     l2.reads_of(line_down, from), l2.reads_of(self_line, from)));
+  endtask
+
+  // two walks parked on one read at two levels, then released
+  task automatic self_map_parked(int first, int second, bit [33:0] line, int from, bit [31:0] merged_then);
+    bit [31:0] merged_now;
+    wait_taken(second, 40, "self map");
+    reg_read(MERGED, merged_now);
+    if (tlb.done(first) || tlb.done(second))
+      fail("self map: a walk answered while the shared line is held");
+    if (l2.reads_of(line, from) != 1)
+      fail($sformatf("self map: line %h read %0d times for two walks", {line, 6'd0}, l2.reads_of(line, from)));
+    if (merged_now - merged_then != 1)
+      fail($sformatf("self map: MERGED rose by %0d, expected 1", merged_now - merged_then));
+    l2.hold.delete(line);
+    wait_answer(first);
+    wait_answer(second);
+    wait_quiet(8);
+    if (l2.reads_of(line, from) != 1)
+      fail($sformatf("self map: line %h read %0d times in all", {line, 6'd0}, l2.reads_of(line, from)));
+    note($sformatf("self map: walks %0d and %0d answered from one read of line %h", first, second, {line, 6'd0}));
   endtask
 
   // ------------------------------------------------------------------

@@ -49,6 +49,7 @@ module ptw_tlb_driver (
   int        answer_edge [int];
   bit [63:0] answer [int];
   int        answer_order [$];
+  bit        tag_shared [int];
 
   int        next_serial = 0;
   int        accepted = 0;
@@ -166,6 +167,19 @@ module ptw_tlb_driver (
     return line_errored(w.line[level], w.accept_edge + 1, edge_now);
   endfunction
 
+  // response of one walk
+  function automatic bit answers(walk_t w, bit [63:0] data, int edge_now);
+    return w.expected === data || (w.has_other && w.other === data) || abort_allowed(w, data, edge_now);
+  endfunction
+
+  // oldest open walk of a tag
+  function automatic int owner_of(bit [3:0] tag);
+    bit [3:0] open_tag [$];
+    foreach (open[i])
+      open_tag.push_back(open[i].tag);
+    return ptw_ref::response_owner(open_tag, tag);
+  endfunction
+
   always @(posedge clk) begin
     int k;
     k = walk_edge;
@@ -187,6 +201,7 @@ module ptw_tlb_driver (
       w.line = reference.line;
       w.levels = reference.levels;
       w.accept_edge = k;
+      tag_shared[r.serial] = owner_of(r.tag) >= 0;
       open.push_back(w);
       accept_edge[r.serial] = k;
       accepted++;
@@ -211,20 +226,31 @@ module ptw_tlb_driver (
 
     // response handshake
     if (checking && rsp_valid === 1'b1 && rsp_ready === 1'b1) begin
-      int match;
+      int match, owner;
       match = -1;
-      foreach (open[i]) begin
-        if (open[i].expected === rsp_data || (open[i].has_other && open[i].other === rsp_data)) begin
-          match = i;
-          break;
-        end
-      end
+
+      // Only the oldest open walk of the tag may answer. A match further on is still
+      // retired so that one order fault is reported once.
+      owner = owner_of(rsp_data[3:0]);
+      if (owner >= 0 && answers(open[owner], rsp_data, k))
+        match = owner;
+      if (match < 0)
+        foreach (open[i])
+          if (open[i].expected === rsp_data || (open[i].has_other && open[i].other === rsp_data)) begin
+            match = i;
+            break;
+          end
       if (match < 0)
         foreach (open[i])
           if (abort_allowed(open[i], rsp_data, k)) begin
             match = i;
             break;
           end
+      if (match >= 0 && match != owner && owner >= 0) begin
+        fail($sformatf("walk %0d (tag %0d, taken at %0d) answered before walk %0d of the same tag, taken at %0d: %s",
+                       open[match].serial, open[match].tag, open[match].accept_edge, open[owner].serial,
+                       open[owner].accept_edge, decode(rsp_data)));
+      end
       if (match < 0) begin
         string text;
         text = $sformatf("response %s matches no open walk", decode(rsp_data));

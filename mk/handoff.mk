@@ -5,6 +5,8 @@ HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_DB ?= $(BUILD)/pnr/6_final.odb
 HANDOFF_GDS ?= $(HANDOFF_DB:.odb=.gds)
 HANDOFF_PARASITICS ?= extracted
+# The run of record, named in the head of the abstract and Liberty views
+HANDOFF_RUN ?= 6
 HANDOFF_THREADS := 2
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
@@ -15,7 +17,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/, chinle_ptw.gds chinle_ptw.lef chin
 	$(HANDOFF_CORNERS:%=chinle_ptw_%.lib) $(HANDOFF_MODES:%=chinle_ptw_%.sdc) chinle_ptw.pins) \
 	$(HANDOFF_SPEF)
 
-.PHONY: handoff
+.PHONY: handoff update_views check_views
 
 handoff: $(HANDOFF_VIEWS)
 	@echo "handoff: views from $(HANDOFF_DB), parasitics $(HANDOFF_PARASITICS)"
@@ -33,6 +35,12 @@ $(BUILD)/stamps/handoff_parameters.txt: FORCE
 	@echo "HANDOFF_PARASITICS=$(HANDOFF_PARASITICS)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# Record the run label that heads the committed views
+$(BUILD)/stamps/handoff_run.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "HANDOFF_RUN=$(HANDOFF_RUN)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 $(eval $(call content_stamp,handoff_layout,scripts/handoff_layout.tcl))
 $(eval $(call content_stamp,handoff_spef,scripts/handoff_spef.tcl $(BUILD)/stamps/platform.sha256))
 $(eval $(call content_stamp,handoff_timing,scripts/handoff_timing.tcl constraints/chinle_ptw.sdc \
@@ -46,7 +54,7 @@ define handoff_openroad
 	@mkdir -p $(HANDOFF_WORK)/logs
 	@echo "handoff: running $(3), log in $(HANDOFF_WORK)/logs/$(1).log"
 	@start=$$(date +%s); \
-	HANDOFF_DB=$(HANDOFF_DB) PLATFORM=$(PLATFORM) THREADS=$(HANDOFF_THREADS) $(2) \
+	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_RUN="$(HANDOFF_RUN)" PLATFORM=$(PLATFORM) THREADS=$(HANDOFF_THREADS) $(2) \
 		$(HANDOFF_OPENROAD) $(3) > $(HANDOFF_WORK)/logs/$(1).log 2>&1 || { \
 		tail -20 $(HANDOFF_WORK)/logs/$(1).log; rm -f $(HANDOFF_DIR)/*.new; echo "handoff: $(1) failed"; exit 1; }; \
 	echo "handoff: $(1) finished in $$(( $$(date +%s) - start )) s" | tee -a $(HANDOFF_WORK)/logs/$(1).log
@@ -60,7 +68,7 @@ $(HANDOFF_DIR)/chinle_ptw.gds: $(HANDOFF_GDS)
 
 # Write the abstract and the netlist
 $(HANDOFF_DIR)/chinle_ptw.lef $(HANDOFF_DIR)/chinle_ptw.v &: $(BUILD)/stamps/handoff_layout.sha256 \
-		$(BUILD)/stamps/handoff_db.sha256
+		$(BUILD)/stamps/handoff_db.sha256 $(BUILD)/stamps/handoff_run.txt
 	$(call handoff_openroad,layout,OUTPUT_DIR=$(HANDOFF_DIR),scripts/handoff_layout.tcl)
 
 # Extract the parasitics
@@ -72,7 +80,7 @@ $(HANDOFF_DIR)/chinle_ptw.spef: $(BUILD)/stamps/handoff_spef.sha256 $(BUILD)/sta
 # Each corner has a session of its own, because with several corners loaded
 # every view gets the slow corner's clock-to-output.
 $(HANDOFF_DIR)/chinle_ptw_%.lib: $(BUILD)/stamps/handoff_timing.sha256 $(BUILD)/stamps/handoff_db.sha256 \
-		$(PLATFORM)/.done $(HANDOFF_SPEF)
+		$(BUILD)/stamps/handoff_run.txt $(PLATFORM)/.done $(HANDOFF_SPEF)
 	$(call handoff_openroad,liberty_$*,VIEW=liberty CORNER=$* MODE=func OUTPUT=$@ \
 		PARASITICS=$(HANDOFF_PARASITICS) SPEF_FILE=$(HANDOFF_SPEF),scripts/handoff_timing.tcl)
 
@@ -85,3 +93,26 @@ $(HANDOFF_DIR)/chinle_ptw_%.sdc: $(BUILD)/stamps/handoff_timing.sha256 $(BUILD)/
 # Write the pin order
 $(HANDOFF_DIR)/chinle_ptw.pins: $(BUILD)/stamps/handoff_pins.sha256 $(BUILD)/stamps/handoff_db.sha256
 	$(call handoff_openroad,pins,OUTPUT=$@,scripts/pin_order.tcl)
+
+# Copy the abstract and the timing views into the committed folder
+# signoff's rebuilt check holds the copies to the next build, so they are
+# renewed with every run of record.
+COMMITTED_VIEWS := chinle_ptw.lef $(HANDOFF_CORNERS:%=chinle_ptw_%.lib)
+
+update_views: $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS))
+	@mkdir -p views
+	@for view in $(COMMITTED_VIEWS); do \
+		cp $(HANDOFF_DIR)/$$view views/$$view || exit 1; \
+		echo "update_views: views/$$view, $$(head -1 views/$$view)"; \
+	done
+
+# Load the abstract and the timing views as the chip does
+VIEWS_DIR ?= $(HANDOFF_DIR)
+VIEWS_CHECK_DIR := $(HANDOFF_WORK)/check_views
+
+check_views: $(PLATFORM)/.done
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@echo "check_views: $(VIEWS_DIR), log in $(VIEWS_CHECK_DIR)/check_views.log"
+	@VIEWS_DIR=$(VIEWS_DIR) PLATFORM=$(PLATFORM) CHECK_DIR=$(VIEWS_CHECK_DIR) \
+		$(HANDOFF_OPENROAD) scripts/check_views.tcl 2>&1 | tee $(VIEWS_CHECK_DIR)/check_views.log; \
+		grep -qx 'check_views: PASS.*' $(VIEWS_CHECK_DIR)/check_views.log

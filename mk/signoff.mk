@@ -21,12 +21,16 @@ signoff-own: $(FINAL_DB) $(BUILD)/pnr/6_final.gds
 	echo "signoff: scan flush, reset check, Vt mix, clock tree"; \
 	$(MAKE) -k --no-print-directory checks SCAN_DB=$(FINAL_DB) VT_MIX_DB=$(FINAL_DB) \
 		CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(BUILD)/pnr/6_final.spef || status=1; \
+	echo "signoff: hand-off views"; \
+	$(MAKE) --no-print-directory handoff check_views HANDOFF_DB=$(FINAL_DB) VIEWS_DIR=$(HANDOFF_DIR) || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: an own check failed"; fi; \
 	exit $$status
 
-# Rebuild every stage, then run the sign-off command and the own checks
+# Rebuild every stage and the hand-off views, then run the sign-off command
+# and the own checks
+# The views come first because signoff holds the committed ones to them.
 # SIGNOFF_FLAGS passes options such as --record to the command.
-signoff: $(FINAL_DB) $(BUILD)/pnr/6_final.gds
+signoff: $(FINAL_DB) $(BUILD)/pnr/6_final.gds handoff
 	@status=0; \
 	signoff run signoff/chinle_ptw.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \

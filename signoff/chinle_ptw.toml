@@ -106,3 +106,20 @@ max = 331.344
 [[goal]]
 figure = "die_height_um"
 max = 113.130
+
+# hand-off views, committed for chip integration (make update_views)
+[[rebuilt]]
+committed = "views/chinle_ptw.lef"
+built = "build/handoff/chinle_ptw.lef"
+
+[[rebuilt]]
+committed = "views/chinle_ptw_ss.lib"
+built = "build/handoff/chinle_ptw_ss.lib"
+
+[[rebuilt]]
+committed = "views/chinle_ptw_tt.lib"
+built = "build/handoff/chinle_ptw_tt.lib"
+
+[[rebuilt]]
+committed = "views/chinle_ptw_ff.lib"
+built = "build/handoff/chinle_ptw_ff.lib"

@@ -5,7 +5,7 @@ source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/reports.tcl
 set pnr_dir $::env(PNR_DIR)
 set report_dir $pnr_dir/reports
-read_db $pnr_dir/5_2_route.odb
+read_db $pnr_dir/5_3_eco.odb
 setup_design
 set block [ord::get_db_block]
 
@@ -68,7 +68,7 @@ if {$start eq "" || $end < 0} {
 puts $summary "Global route, last congestion table"
 puts $summary "[join [lrange $lines [expr {$start + 1}] $end] \n]\n"
 
-set drc_report $report_dir/5_2_route_drc.rpt
+set drc_report $report_dir/5_3_eco_drc.rpt
 set channel [open $drc_report]
 set violations [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel

@@ -6,6 +6,7 @@ KLAYOUT ?= klayout
 $(eval $(call content_stamp,pnr_cts,flow/load.tcl flow/reports.tcl flow/cts.tcl $(SDC_FILE)))
 $(eval $(call content_stamp,pnr_global_route,flow/load.tcl flow/reports.tcl flow/global_route.tcl $(SDC_FILE)))
 $(eval $(call content_stamp,pnr_detail_route,flow/load.tcl flow/detail_route.tcl))
+$(eval $(call content_stamp,pnr_eco,flow/load.tcl flow/reports.tcl flow/eco.tcl $(SDC_FILE)))
 $(eval $(call content_stamp,pnr_final,flow/load.tcl flow/reports.tcl flow/final.tcl $(SDC_FILE)))
 $(eval $(call content_stamp,pnr_gds,scripts/stream_gds.py))
 
@@ -18,7 +19,10 @@ $(PNR_DIR)/5_1_grt.odb: $(BUILD)/stamps/pnr_global_route.sha256 $(PNR_DIR)/4_cts
 $(PNR_DIR)/5_2_route.odb: $(BUILD)/stamps/pnr_detail_route.sha256 $(PNR_DIR)/5_1_grt.odb
 	$(call run_openroad,flow/detail_route.tcl,5_2_route)
 
-$(PNR_DIR)/6_final.odb: $(BUILD)/stamps/pnr_final.sha256 $(PNR_DIR)/5_2_route.odb
+$(PNR_DIR)/5_3_eco.odb: $(BUILD)/stamps/pnr_eco.sha256 $(PNR_DIR)/5_2_route.odb
+	$(call run_openroad,flow/eco.tcl,5_3_eco)
+
+$(PNR_DIR)/6_final.odb: $(BUILD)/stamps/pnr_final.sha256 $(PNR_DIR)/5_3_eco.odb
 	$(call run_openroad,flow/final.tcl,6_final)
 
 $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v: $(PNR_DIR)/6_final.odb
@@ -35,9 +39,10 @@ $(PNR_DIR)/6_final.gds: $(BUILD)/stamps/pnr_gds.sha256 $(PNR_DIR)/6_final.def
 	@mv $(@:.gds=.new.gds) $@
 	@tail -3 $(PNR_DIR)/logs/6_gds.log
 
-.PHONY: cts grt route final gds
+.PHONY: cts grt route eco final gds
 cts: $(PNR_DIR)/4_cts.odb
 grt: $(PNR_DIR)/5_1_grt.odb
 route: $(PNR_DIR)/5_2_route.odb
+eco: $(PNR_DIR)/5_3_eco.odb
 final: $(PNR_DIR)/6_final.odb
 gds: $(PNR_DIR)/6_final.gds

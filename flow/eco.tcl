@@ -1,0 +1,314 @@
+# Chinle-PTW timing ECO
+
+set corners {slow fast}
+set flow_dir [file dirname [info script]]
+source $flow_dir/load.tcl
+source $flow_dir/reports.tcl
+set pnr_dir $::env(PNR_DIR)
+set report_dir $pnr_dir/reports
+set input $pnr_dir/5_2_route.odb
+set output $pnr_dir/5_3_eco.odb
+file delete $output
+read_db $input
+setup_design
+set block [ord::get_db_block]
+
+# Run commands in a separate OpenROAD session
+# The session's output is copied to this log and returned with its status.
+proc run_session {commands} {
+    set channel [open |[list openroad -no_init -no_splash -exit << $commands 2>@1]]
+    set output {}
+    while {[gets $channel line] >= 0} {
+        puts $line
+        append output $line\n
+    }
+    set failed [catch {close $channel}]
+    return [list $failed $output]
+}
+
+# Extract a routed database in a session of its own
+# Extraction rewrites the wires of the database that it runs on and drops the
+# router's patches, so it never runs on the database that is edited here.
+proc extract_routed {odb spef} {
+    global platform
+    puts "eco: extracting $odb"
+    lassign [run_session [subst -nocommands {
+        if {[catch {
+            read_db $odb
+            define_process_corner -ext_model_index 0 X
+            extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+            write_spef $spef
+        }]} {
+            exit 1
+        }
+    }]] failed
+    if {$failed} {
+        error "eco: extraction of $odb failed"
+    }
+}
+
+# Read the extracted wires
+# The extraction rules have one corner, so the same SPEF is read for both.
+proc read_extracted {spef} {
+    global corners
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+}
+
+# Worst and total slack of setup in func mode and hold with scan_en free
+proc eco_slacks {} {
+    global corners
+    set slacks {}
+    set_case_analysis 0 [get_ports scan_en]
+    foreach corner $corners {
+        lappend slacks [corner_slack $corner max]
+    }
+    unset_case_analysis [get_ports scan_en]
+    foreach corner $corners {
+        lappend slacks [corner_slack $corner min]
+    }
+    return $slacks
+}
+
+proc violates {slacks} {
+    foreach pair $slacks {
+        if {[lindex $pair 0] < 0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc count_markers {drc_report} {
+    set channel [open $drc_report]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    return $markers
+}
+
+# Time the routed block
+set spef $pnr_dir/5_3_eco_before.spef
+extract_routed $input $spef
+read_extracted $spef
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+report_stage 5_3_eco_before
+set before [eco_slacks]
+
+set drc_report $report_dir/5_3_eco_drc.rpt
+file delete $drc_report
+set added 0
+set resized 0
+set removed 0
+set rerouted 0
+
+if {![violates $before]} {
+    # Keep the routed database
+    # The report holds the markers that the route stage left in the database,
+    # so the final stage finds the same file either way.
+    puts "eco: no setup or hold violation, $input is kept unchanged"
+    set category [$block findMarkerCategory DRC]
+    if {$category eq "NULL"} {
+        close [open $drc_report w]
+    } else {
+        $category writeTR $drc_report
+    }
+    set markers [count_markers $drc_report]
+    set routed [design_is_routed]
+    set after $before
+    set candidate $pnr_dir/5_3_eco.odb.new
+    file copy -force $input $candidate
+    file mtime $candidate [clock seconds]
+} else {
+    # Record the placement
+    set masters [dict create]
+    set locations [dict create]
+    set inst_nets [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        dict set masters $name [[$inst getMaster] getName]
+        dict set locations $name [$inst getLocation]
+        dict set inst_nets $name [lmap iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            $net getName
+        }]
+    }
+
+    # Repair
+    # The incremental router must be started first, because repair_timing
+    # crashed on the routed database without it. Pin swaps, cloning and buffer
+    # removal are left out since each rewires more nets than sizing or a buffer.
+    # The hold margin covers the new cells' own wires, which the repair cannot
+    # see: run 7 estimated a macro write-data pin as met with a 3 ps margin,
+    # and it missed by 3.7 ps once routed.
+    global_route -start_incremental
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -setup_margin 0 -repair_tns 100 \
+        -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin 10 -skip_pin_swap -skip_gate_cloning
+
+    # Find the new and resized cells
+    set changed {}
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name]} {
+            incr added
+            lappend changed $inst
+        } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+            incr resized
+            lappend changed $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend held $inst
+        }
+    }
+    puts "eco: $added cells added, $resized resized"
+
+    # Legalize the changed cells only
+    # Two sites of padding keep the new cells off their neighbours' pins, which
+    # the router could otherwise no longer reach.
+    foreach inst $held {
+        $inst setPlacementStatus LOCKED
+    }
+    if {[llength $changed] > 0} {
+        set_placement_padding -instances [get_cells [lmap inst $changed {
+            string map {[ \\[ ] \\]} [$inst getName]
+        }]] -left 2 -right 2
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    foreach inst $held {
+        if {[$inst getLocation] ne [dict get $locations [$inst getName]]} {
+            error "eco: [$inst getName] moved although it was locked"
+        }
+    }
+
+    # Collect the nets to reroute
+    # A removed buffer leaves one of its nets behind with the loads of both.
+    set nets [dict create]
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name inst_net_names} $inst_nets {
+        if {[$block findInst $name] eq "NULL"} {
+            incr removed
+            foreach net_name $inst_net_names {
+                set net [$block findNet $net_name]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set nets $net_name $net
+                }
+            }
+        }
+    }
+    set rerouted [dict size $nets]
+    puts "eco: $removed cells removed, $rerouted nets to reroute"
+
+    # Reroute the changed nets
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    global_connect
+
+    # Clear the markers of the earlier route
+    foreach category [$block getMarkerCategories] {
+        if {[$category getSource] eq "DRT"} {
+            odb::dbMarkerCategory_destroy $category
+        }
+    }
+
+    # Route in a session of its own
+    # The router can stop on a pin that has lost its access point (DRT-1231),
+    # also on a net that was not edited. That net's wires are destroyed and the
+    # route is run again in a new session, because a second detailed_route in
+    # the same session began with the first one's markers and stalled on them.
+    set placed $pnr_dir/5_3_eco_placed.odb
+    set candidate $pnr_dir/5_3_eco.odb.new
+    for {set attempt 1} {1} {incr attempt} {
+        write_db $placed
+        puts "eco: routing $placed, attempt $attempt"
+        lassign [run_session [subst -nocommands {
+            if {[catch {
+                source $flow_dir/load.tcl
+                read_db $placed
+                setup_design
+                detailed_route -output_drc $drc_report -verbose 1
+                puts "eco: all nets routed [design_is_routed]"
+                write_db $candidate
+            }]} {
+                exit 1
+            }
+        }]] failed route_log
+        if {!$failed} {
+            break
+        }
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+        if {[llength $pins] == 0 || $attempt == 4} {
+            error "eco: detailed_route failed on attempt $attempt"
+        }
+        foreach {match pin} $pins {
+            regexp {^(.*)/([^/]+)$} $pin match inst_name terminal
+            set net [[[$block findInst $inst_name] findITerm $terminal] getNet]
+            puts "eco: no access point on $pin, rerouting [$net getName]"
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+    }
+    if {![regexp {eco: all nets routed (\d)} $route_log match routed]} {
+        error "eco: the route session did not report unrouted nets"
+    }
+    set markers [count_markers $drc_report]
+    puts "eco: $markers markers left"
+
+    # Time the new wires
+    set spef $pnr_dir/5_3_eco.spef
+    extract_routed $candidate $spef
+    read_extracted $spef
+    set after [eco_slacks]
+}
+
+# Report
+report_stage 5_3_eco
+set channel [open $report_dir/5_3_eco.txt w]
+puts $channel "5_3_eco, ps\n"
+puts $channel [format "%-6s %-6s %10s %10s %12s %12s" corner check "WNS before" "WNS after" "TNS before" "TNS after"]
+foreach label {"slow setup" "fast setup" "slow hold" "fast hold"} old $before new $after {
+    puts $channel [format "%-6s %-6s %10.1f %10.1f %12.1f %12.1f" {*}$label \
+        [lindex $old 0] [lindex $new 0] [lindex $old 1] [lindex $new 1]]
+}
+puts $channel "\nSetup is timed with scan_en at 0 and hold with scan_en free."
+if {![violates $before]} {
+    puts $channel "Nothing violated before the ECO, so $input was kept unchanged."
+}
+puts $channel "\ncells added      $added"
+puts $channel "cells resized    $resized"
+puts $channel "cells removed    $removed"
+puts $channel "nets rerouted    $rerouted"
+puts $channel "router markers   $markers"
+puts $channel "all nets routed  [expr {$routed ? "yes" : "no"}]"
+close $channel
+puts [exec cat $report_dir/5_3_eco.txt]
+
+# Save
+if {$markers > 0 || !$routed} {
+    error "eco: $markers markers left or nets unrouted, see $drc_report and $candidate"
+}
+file rename -force $candidate $output
+file delete $pnr_dir/5_3_eco_placed.odb
+puts "eco: wrote $output"

@@ -60,46 +60,250 @@ proc location {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Order one chain
-# The chain runs east along the lower half of its band and back west along the
-# upper half, so both of its ends lie near the scan pins on the west edge.
-proc order_band {insts} {
-    set by_height [lsort -integer -index 2 [lmap inst $insts {list $inst {*}[location $inst]}]]
-    set half [expr {[llength $by_height] / 2}]
-    set outward [lsort -integer -index 1 [lmap entry [lrange $by_height 0 [expr {$half - 1}]] {
-        list [lindex $entry 0] [lindex $entry 1]
-    }]]
-    set homeward [lsort -integer -decreasing -index 1 [lmap entry [lrange $by_height $half end] {
-        list [lindex $entry 0] [lindex $entry 1]
-    }]]
-    set order [lmap entry [concat $outward $homeward] {lindex $entry 0}]
+proc pin_location {name} {
+    set box [[[ord::get_db_block] findBTerm $name] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 
-    # Move the last flop that is no crossing receiver to the end
-    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-        if {![crossing_receiver [lindex $order $index]]} {
-            set last [lindex $order $index]
-            set order [lreplace $order $index $index]
-            lappend order $last
-            return $order
+proc distance {from to} {
+    return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
+proc centroid {insts} {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $insts {
+        lassign [location $inst] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
+
+# Find the clock group of each flop
+# A group is the net on the CLK pin ahead of any buffer: the root clock or the
+# output of one clock gate. The tree builder gives each gated net a subtree of
+# its own and balances it only coarsely against the rest, so a link between
+# groups nearly always takes hold buffers.
+foreach clock {clk_walk clk_cfg} {
+    foreach inst $flops($clock) {
+        set net [[$inst findITerm CLK] getNet]
+        for {set depth 0} {$depth < 8 && [llength [$net getBTerms]] == 0} {incr depth} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+                break
+            }
+            set net [[$driver findITerm A] getNet]
         }
+        set clock_group($inst) [$net getName]
+    }
+}
+
+# Order one group piece
+# The piece is cut into strips across y and walked as a serpentine. The strip
+# height is the one that gives the shortest walk over scattered points of
+# that density, and each flip of x or y starts the walk at another corner.
+proc serpentine {insts flip_x flip_y} {
+    set points [lmap inst $insts {
+        lassign [location $inst] x y
+        list $inst [expr {$flip_x ? -$x : $x}] [expr {$flip_y ? -$y : $y}]
+    }]
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width [expr {max(1.0, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+    set height [expr {max(1.0, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    set count [llength $points]
+    set strips [expr {max(1, round($height / sqrt(3.0 * $width * $height / $count)))}]
+    set by_height [lsort -integer -index 2 $points]
+    set order {}
+    for {set strip 0} {$strip < $strips} {incr strip} {
+        set part [lrange $by_height [expr {$strip * $count / $strips}] [expr {($strip + 1) * $count / $strips - 1}]]
+        if {$strip % 2} {
+            set part [lsort -integer -decreasing -index 1 $part]
+        } else {
+            set part [lsort -integer -index 1 $part]
+        }
+        lappend order {*}[lmap point $part {lindex $point 0}]
+    }
+    return $order
+}
+
+# Order one chain
+# The root flops run east along the lower half of their band and back west
+# along the upper half, as the old bands did, so both chain ends lie near the
+# scan pins on the west edge. Each gated piece is walked whole where its
+# centroid falls on that loop, from the corner nearest the flop before it.
+proc order_chain {root pieces scan_in scan_out} {
+    set by_height [lsort -integer -index 2 [lmap inst $root {list $inst {*}[location $inst]}]]
+    set half [expr {[llength $by_height] / 2}]
+    if {[llength $by_height] > 0} {
+        set middle_y [lindex $by_height $half 2]
+    } else {
+        set middle_y [lindex [centroid [concat {*}$pieces]] 1]
+    }
+    set outward [lmap entry [lrange $by_height 0 [expr {$half - 1}]] {
+        list root [lindex $entry 1] [lindex $entry 0]
+    }]
+    set homeward [lmap entry [lrange $by_height $half end] {
+        list root [lindex $entry 1] [lindex $entry 0]
+    }]
+    foreach piece $pieces {
+        lassign [centroid $piece] x y
+        if {$y < $middle_y} {
+            lappend outward [list piece $x $piece]
+        } else {
+            lappend homeward [list piece $x $piece]
+        }
+    }
+    set items [concat [lsort -integer -index 1 $outward] [lsort -integer -decreasing -index 1 $homeward]]
+
+    set order {}
+    set here [pin_location $scan_in]
+    for {set index 0} {$index < [llength $items]} {incr index} {
+        lassign [lindex $items $index] kind x content
+        if {$kind eq "root"} {
+            lappend order $content
+            set here [location $content]
+            continue
+        }
+        set next [lindex $items [expr {$index + 1}]]
+        if {$next eq ""} {
+            set ahead [pin_location $scan_out]
+        } elseif {[lindex $next 0] eq "root"} {
+            set ahead [location [lindex $next 2]]
+        } else {
+            set ahead [centroid [lindex $next 2]]
+        }
+        set best ""
+        foreach flip {{0 0} {1 0} {0 1} {1 1}} {
+            set walk [serpentine $content {*}$flip]
+            set cost [expr {[distance $here [location [lindex $walk 0]]] + [distance [location [lindex $walk end]] $ahead]}]
+            if {$best eq "" || $cost < $best} {
+                set best $cost
+                set chosen $walk
+            }
+        }
+        lappend order {*}$chosen
+        set here [location [lindex $chosen end]]
+    }
+
+    # End on the flop nearest the scan output that is no crossing receiver
+    # A flop of another group than the last one is charged 10 um, so the move
+    # adds a group change only where it saves a long return wire.
+    global clock_group
+    set target [pin_location $scan_out]
+    set last_group $clock_group([lindex $order end])
+    set penalty [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set best ""
+    for {set index 0} {$index < [llength $order]} {incr index} {
+        set inst [lindex $order $index]
+        set cost [distance [location $inst] $target]
+        if {$clock_group($inst) ne $last_group} {
+            incr cost $penalty
+        }
+        if {($best eq "" || $cost < $best) && ![crossing_receiver $inst]} {
+            set best $cost
+            set chosen $index
+        }
+    }
+    if {$best ne ""} {
+        set last [lindex $order $chosen]
+        return [concat [lreplace $order $chosen $chosen] [list $last]]
     }
     error "scan: every flop of a chain is a crossing receiver"
 }
 
-# Split the clk_walk flops into bands
-# Bands are cut by count rather than by height, so the seven chains differ in
-# length by one flop at most.
-set walk_sorted [lmap entry [lsort -integer -index 2 [lmap inst $flops(clk_walk) {
-    list $inst {*}[location $inst]
-}]] {lindex $entry 0}]
-set total [llength $walk_sorted]
-set start 0
-for {set chain 0} {$chain < $walk_chains} {incr chain} {
-    set end [expr {($chain + 1) * $total / $walk_chains}]
-    set chains($chain) [order_band [lrange $walk_sorted $start [expr {$end - 1}]]]
-    set start $end
+# Split a piece where its flops leave a gap in x
+# A group placed in two clusters is walked as two pieces, each where it lies,
+# because one serpentine over both would cross the gap on every strip. The gap
+# is the tree's sink cluster diameter.
+proc split_at_gaps {piece} {
+    set gap [expr {30 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set parts {}
+    set part {}
+    set previous_x ""
+    foreach entry [lsort -integer -index 1 [lmap inst $piece {list $inst {*}[location $inst]}]] {
+        lassign $entry inst x
+        if {$previous_x ne "" && $x - $previous_x > $gap} {
+            lappend parts $part
+            set part {}
+        }
+        lappend part $inst
+        set previous_x $x
+    }
+    lappend parts $part
+    return $parts
 }
-set chains($walk_chains) [order_band $flops(clk_cfg)]
+
+# Split one clock's flops into chains
+# Chains are cut by count, so they differ in length by one flop at most. The
+# gated groups, ordered by centroid height, are dealt out in equal shares and
+# a group is cut only where a share ends. The root flops fill each chain up to
+# its length, in bands by height that line up with the gated shares.
+proc build_chains {insts first count root_net} {
+    global clock_group chains
+    set root {}
+    set gated [dict create]
+    foreach inst $insts {
+        if {$clock_group($inst) eq $root_net} {
+            lappend root $inst
+        } else {
+            dict lappend gated $clock_group($inst) $inst
+        }
+    }
+    set ranked [lsort -real -index 1 [lmap name [dict keys $gated] {
+        lassign [centroid [dict get $gated $name]] x y
+        list $name [expr {$y + $x * 1e-6}]
+    }]]
+    set gated_flops {}
+    foreach entry $ranked {
+        set members [dict get $gated [lindex $entry 0]]
+        lappend gated_flops {*}[lmap entry [lsort -integer -index 2 [lmap inst $members {
+            list $inst {*}[location $inst]
+        }]] {lindex $entry 0}]
+    }
+    set root [lmap entry [lsort -integer -index 2 [lmap inst $root {list $inst {*}[location $inst]}]] {
+        lindex $entry 0
+    }]
+
+    set total [llength $insts]
+    set gated_total [llength $gated_flops]
+    set start 0
+    set gated_start 0
+    set root_start 0
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set end [expr {($chain + 1) * $total / $count}]
+        set gated_end [expr {($chain + 1) * $gated_total / $count}]
+        set root_end [expr {$root_start + ($end - $start) - ($gated_end - $gated_start)}]
+        set pieces {}
+        set piece {}
+        foreach inst [lrange $gated_flops $gated_start [expr {$gated_end - 1}]] {
+            if {[llength $piece] > 0 && $clock_group($inst) ne $clock_group([lindex $piece 0])} {
+                lappend pieces $piece
+                set piece {}
+            }
+            lappend piece $inst
+        }
+        if {[llength $piece] > 0} {
+            lappend pieces $piece
+        }
+        set pieces [concat {*}[lmap piece $pieces {split_at_gaps $piece}]]
+        set number [expr {$first + $chain}]
+        set chains($number) [order_chain [lrange $root $root_start [expr {$root_end - 1}]] $pieces \
+            "scan_in\[$number\]" "scan_out\[$number\]"]
+        set start $end
+        set gated_start $gated_end
+        set root_start $root_end
+    }
+}
+
+build_chains $flops(clk_walk) 0 $walk_chains [[[$block findBTerm clk_walk] getNet] getName]
+build_chains $flops(clk_cfg) $walk_chains 1 [[[$block findBTerm clk_cfg] getNet] getName]
 
 # Net of a pin, made if missing
 proc pin_net {iterm name} {

@@ -88,3 +88,14 @@ setup_paths:
 	@mkdir -p $(CHECKS_DIR)
 	SETUP_DB=$(CLOCK_DB) SETUP_SPEF=$(CLOCK_SPEF) SDC_FILE=$(SDC_FILE) PLATFORM=$(PLATFORM) THREADS=$(CHECK_THREADS) \
 		openroad -no_init -no_splash -exit scripts/setup_paths.tcl | tee $(CHECKS_DIR)/setup_paths.txt
+
+# Prove the register port's request rule
+# This backs the argument that mutant 23 of the sign-off draw cannot change
+# an output under the interface's rules; the loose task must fail.
+.PHONY: cfg_request_rule
+cfg_request_rule:
+	@rm -rf $(CHECKS_DIR)/cfg_request_rule && mkdir -p $(CHECKS_DIR)/cfg_request_rule
+	cd tests/cases && for task in prove bmc cover loose; do \
+		sby -f cfg_request_rule.sby -d $(abspath $(CHECKS_DIR))/cfg_request_rule/$$task $$task > /dev/null || exit 1; \
+		tail -1 $(abspath $(CHECKS_DIR))/cfg_request_rule/$$task/status; \
+	done

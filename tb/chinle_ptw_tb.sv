@@ -241,11 +241,14 @@ module chinle_ptw_tb;
     ack_before = cfg_ack === 1'b1;
   end
 
-  // register handshake in the trace
+  // register handshake: quick requests and the trace
   bit [1:0] cfg_seen = 2'b00;
+  int       quick_requests = 0;
   always @(posedge clk_cfg) begin
+    if ({cfg_req, cfg_ack} === 2'b10 && cfg_seen === 2'b01)
+      quick_requests++;
     if (trace && {cfg_req, cfg_ack} !== cfg_seen)
-      note($sformatf("cfg_req %b cfg_ack %b at clk_cfg edge %0d", cfg_req, cfg_ack, cfg_edge));
+      note($sformatf("cfg_req %b cfg_ack %b cfg_rdata %h at clk_cfg edge %0d", cfg_req, cfg_ack, cfg_rdata, cfg_edge));
     cfg_seen = {cfg_req, cfg_ack};
   end
 
@@ -2068,6 +2071,45 @@ module chinle_ptw_tb;
     // ERROR clear with nothing recorded
     reg_write(ERROR, 32'h8000_0000);
     reg_expect(ERROR, 32'd0, "ERROR cleared while empty");
+
+    // back-to-back accesses from an eager master
+    // The jobs are queued together, so that each request rises 1 ns after the
+    // previous cfg_ack falls, the earliest that the port allows.
+    note("registers: back-to-back accesses");
+    begin
+      cfg_job_t job;
+      int first, quick;
+      bit [31:0] wanted;
+      first = cfg_next;
+      quick = quick_requests;
+      cfg.eager = 1;
+      for (int i = 0; i < 8; i++) begin
+        job.write = 1;
+        job.address = CTRL;
+        job.data = 32'h0000_4007 | (32'(i) << 8);
+        cfg_jobs.push_back(job);
+        job.write = 0;
+        job.data = 32'd0;
+        cfg_jobs.push_back(job);
+        cfg_next += 2;
+      end
+      while (cfg_done < cfg_next - 1)
+        @(posedge clk_cfg);
+      cfg.eager = 0;
+      if (quick_requests - quick < 15)
+        fail($sformatf("only %0d of 15 back-to-back requests were seen at the first edge after cfg_ack fell",
+                       quick_requests - quick));
+      note($sformatf("registers: %0d back-to-back requests seen at the first edge after cfg_ack fell",
+                     quick_requests - quick));
+      for (int i = 0; i < 8; i++) begin
+        wanted = 32'h0000_4007 | (32'(i) << 8);
+        if (cfg_results[first + 2 * i + 1] !== wanted)
+          fail($sformatf("back-to-back access %0d: CTRL reads %h, expected %h", i, cfg_results[first + 2 * i + 1], wanted));
+      end
+      if (cfg_rdata !== 32'h0000_4707)
+        fail($sformatf("cfg_rdata %h after the back-to-back accesses, expected 00004707", cfg_rdata));
+      reg_write(CTRL, CTRL_RESET);
+    end
     check_counter_rules("registers at the end");
   endtask
 
@@ -2397,6 +2439,63 @@ module chinle_ptw_tb;
     check_counter_rules("resets at the end");
   endtask
 
+  // read held across a walk reset, released near the acknowledge of its replay
+  // The walk side serves a request level that is still high after a walk reset
+  // again, and raises its acknowledge level at walk edge walk_fall + 23. If
+  // cfg_req falls in that clk_cfg cycle, cfg_ack falls while the acknowledge
+  // level is still in the synchronizer. cfg_rdata must keep the data of the
+  // first acknowledge, which differs from the replay's because the walk reset
+  // returns CTRL to its reset value. Releasing at each edge from 17 to 29 hits
+  // that cycle at any clk_cfg phase.
+  task automatic held_read_across_walk_reset();
+    bit [31:0] written;
+    for (int release_edge = 17; release_edge <= 29; release_edge++) begin
+      bit [31:0] result;
+      bit dropped, read_done;
+      int ack_edge;
+
+      // set CTRL away from its reset value
+      written = 32'h0000_4803 | (32'(release_edge % 8) << 8);
+      reg_write(CTRL, written);
+      wait_cycles(20);
+
+      // read it and keep cfg_req high after cfg_ack
+      read_done = 0;
+      cfg.hold_req = 1;
+      fork
+        begin
+          cfg.access(0, CTRL, 32'd0, result, dropped);
+          read_done = 1;
+        end
+      join_none
+      while (cfg_ack !== 1'b1 && !read_done)
+        @(posedge clk_cfg);
+      ack_edge = cfg_edge;
+      repeat (2) @(posedge clk_cfg);
+
+      // reset the walk domain and release cfg_req after the chosen edge
+      walk_reset(4);
+      while (walk_edge < walk_fall + release_edge)
+        @(posedge clk_walk);
+      #(period * 0.1);
+      cfg.hold_req = 0;
+      while (!read_done)
+        @(posedge clk_cfg);
+      wait_walk_ready();
+
+      // the read and cfg_rdata keep the first acknowledge's data
+      if (dropped || result !== written)
+        fail($sformatf("held read across a walk reset, cfg_req released at walk edge %0d: read %h, expected %h",
+                       release_edge, result, written));
+      if (cfg_rdata !== written)
+        fail($sformatf("held read across a walk reset, cfg_req released at walk edge %0d: cfg_rdata %h, expected %h of the last acknowledged read",
+                       release_edge, cfg_rdata, written));
+      note($sformatf("read held across a walk reset, cfg_req released %0d walk edges after the reset pin fell: cfg_ack rose at clk_cfg edge %0d, cfg_rdata %h",
+                     release_edge, ack_edge, cfg_rdata));
+      reg_expect(CTRL, CTRL_RESET, "CTRL after a walk reset with a read held");
+    end
+  endtask
+
   // walk reset or register port reset in each cycle of a register write
   task automatic test_reset_transfer();
     bit [31:0] value, wanted;
@@ -2481,6 +2580,8 @@ module chinle_ptw_tb;
       note($sformatf("register port reset at register clock %0d of a read: %s", offset, dropped ? "dropped" : "completed"));
       reg_expect(CTRL, CTRL_RESET, "CTRL read after a register port reset");
     end
+
+    held_read_across_walk_reset();
 
     // walks keep working afterwards
     setup_universe(2, 2, 2);

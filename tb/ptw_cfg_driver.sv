@@ -16,6 +16,8 @@ module ptw_cfg_driver (
   bit checking = 0;
   bit bound_on = 1;
   bit abort = 0;
+  bit hold_req = 0;
+  bit eager = 0;
   int bound_from_walk_edge = 0;
   int accesses = 0;
   int last_req_walk_edge = 0;
@@ -48,8 +50,14 @@ module ptw_cfg_driver (
     end
 
     // raise the request between clk_cfg edges
-    @(posedge clk);
-    #(2.0);
+    // An eager master raises it 1 ns after it has seen cfg_ack fall, in the
+    // clk_cfg cycle right after the edge that cleared cfg_ack.
+    if (eager)
+      #(1.0);
+    else begin
+      @(posedge clk);
+      #(2.0);
+    end
     cfg_req = 1'b1;
     cfg_write = write;
     cfg_addr = address;
@@ -85,13 +93,21 @@ module ptw_cfg_driver (
     end
 
     // finish the four-phase handshake
-    #(2.0);
+    // With hold_req set, cfg_req stays high until the test clears it, and then
+    // falls at once, so that a test can place the fall against the walk clock.
+    if (hold_req)
+      wait (!hold_req || abort);
+    else
+      #(2.0);
     cfg_req = 1'b0;
     if (dropped)
       return;
     waited = 0;
     forever begin
-      @(posedge clk);
+      if (eager)
+        @(posedge clk or negedge cfg_ack);
+      else
+        @(posedge clk);
       if (abort || cfg_ack !== 1'b1)
         break;
       if (++waited > 400) begin

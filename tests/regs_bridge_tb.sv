@@ -240,6 +240,27 @@ module regs_bridge_tb;
     previous_rdata = cfg_rdata;
   end
 
+  // Check that cfg_rdata changes only with a rising cfg_ack, and to 0 at the
+  // edges where the cfg reset acts
+  // The rule is not stated for a reset shorter than the minimum, so the
+  // short-reset step turns this check off.
+  bit          rdata_rule_on = 1'b1;
+  logic        rdata_ack_before = 1'b0;
+  logic [31:0] rdata_before = 32'd0;
+  always @(posedge clk_cfg) begin
+    logic reset_edge;
+    reset_edge = rst_cfg;
+    #0.1;
+    if (rdata_rule_on && reset_edge) begin
+      check(cfg_rdata === 32'd0, $sformatf("cfg_rdata %08h at an edge of a cfg reset", cfg_rdata));
+    end else if (rdata_rule_on && cfg_rdata !== rdata_before && !(cfg_ack && !rdata_ack_before)) begin
+      check(1'b0, $sformatf("cfg_rdata changed from %08h to %08h without a rising cfg_ack", rdata_before,
+                            cfg_rdata));
+    end
+    rdata_ack_before = cfg_ack;
+    rdata_before = cfg_rdata;
+  end
+
   // Check that held words are stable when the other domain takes them
   // These look inside the bridge, because data stability is not visible at its ports.
   real         held_request_changed = -1.0e9;
@@ -836,6 +857,7 @@ module regs_bridge_tb;
     logic [31:0] ignored;
     bit          completed;
     $display("[%0t] step: one-cycle cfg reset across a read", $time);
+    rdata_rule_on = 1'b0;
     for (int offset = 0; offset < 48; offset++) begin
       value = 32'h0000_0104 + 32'((offset % 8) << 12);
       cfg_write_word(8'h00, value);
@@ -854,6 +876,68 @@ module regs_bridge_tb;
       transfer(1'b0, 8'h00, 32'd0, readback, completed, 1'b1, 1'b0);
       check(completed, $sformatf("offset %0d: access after a short cfg reset", offset));
       check_word($sformatf("offset %0d: CTRL after a short cfg reset", offset), readback, value);
+    end
+    rdata_rule_on = 1'b1;
+  endtask
+
+  // Walk reset while a read holds cfg_req after its acknowledge
+  // The walk side serves the still-high request level again after the reset.
+  // Releasing cfg_req at each walk edge over one clk_cfg period makes cfg_ack
+  // fall, in some of the rounds, while the replay's acknowledge is still in
+  // the synchronizer. cfg_rdata must keep the first acknowledge's data.
+  task automatic step_walk_reset_held_read();
+    logic [31:0] value;
+    int          edges;
+    $display("[%0t] step: walk reset with a read held after cfg_ack", $time);
+    for (int release_edge = 17; release_edge <= 29; release_edge++) begin
+      value = 32'h0000_4803 + 32'((release_edge % 8) << 8);
+      cfg_write_word(8'h00, value);
+
+      // read CTRL and keep cfg_req high
+      @(posedge clk_cfg);
+      #1;
+      cfg_write = 1'b0;
+      cfg_addr = 8'h00;
+      cfg_req = 1'b1;
+      access_open = 1'b1;
+      edges = 0;
+      do begin
+        @(posedge clk_cfg);
+        #1;
+        edges++;
+      end while (!cfg_ack && edges < 50);
+      access_open = 1'b0;
+      check_word($sformatf("held read, release at walk edge %0d", release_edge), cfg_rdata, value);
+      repeat (2) @(posedge clk_cfg);
+
+      // reset the walk domain and release cfg_req at the chosen walk edge
+      @(posedge clk_walk);
+      #0.5;
+      rst_walk_n = 1'b0;
+      fork
+        begin
+          repeat (4) @(posedge clk_walk);
+          #0.5;
+          rst_walk_n = 1'b1;
+        end
+        begin
+          repeat (release_edge) @(posedge clk_walk);
+          #0.1;
+          cfg_req = 1'b0;
+        end
+      join
+      edges = 0;
+      do begin
+        @(posedge clk_cfg);
+        #1;
+        edges++;
+      end while (cfg_ack && edges < 50);
+      check(!cfg_ack, $sformatf("cfg_ack falls after a held read, release at walk edge %0d", release_edge));
+      wait_walk_reset_end();
+      repeat (4) @(posedge clk_cfg);
+      check_word($sformatf("cfg_rdata after a held read, release at walk edge %0d", release_edge), cfg_rdata,
+                 value);
+      expect_read(8'h00, CTRL_RESET, $sformatf("CTRL after a held read, release at walk edge %0d", release_edge));
     end
   endtask
 
@@ -908,6 +992,7 @@ module regs_bridge_tb;
     step_walk_reset_idle();
     step_walk_reset_write();
     step_walk_reset_read();
+    step_walk_reset_held_read();
     step_cfg_reset_write();
     step_short_cfg_reset();
     step_both_resets();

@@ -31,7 +31,10 @@ if [ ! -f "$icg_model" ]; then
 fi
 cp "$icg_model" "$out/asap7_seq.v"
 
-rtl_files=(rtl/ptw_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/ptw_pkg.sv$'))
+# RTL_DIR points the bench at another copy of the RTL, such as a mutated one
+rtl_dir=${RTL_DIR:-rtl}
+rtl_files=("$rtl_dir/ptw_pkg.sv" $(ls "$rtl_dir"/*.sv | grep -v '/ptw_pkg.sv$'))
+echo "run_bench: RTL from $rtl_dir"
 bench_files=(model/ptw_ref.sv tb/ptw_bench_pkg.sv tb/ptw_l2_model.sv tb/ptw_tlb_driver.sv tb/ptw_cfg_driver.sv
              tb/chinle_ptw_tb.sv)
 

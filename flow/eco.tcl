@@ -140,13 +140,16 @@ if {![violates $before]} {
     # The incremental router must be started first, because repair_timing
     # crashed on the routed database without it. Pin swaps, cloning and buffer
     # removal are left out since each rewires more nets than sizing or a buffer.
+    # Setup is repaired by sizing and threshold voltage alone, because its
+    # rebuffering stopped on a net whose global route no longer reached its
+    # pins (RSZ-0074).
     # The hold margin covers the new cells' own wires, which the repair cannot
     # see: run 7 estimated a macro write-data pin as met with a 3 ps margin,
     # and it missed by 3.7 ps once routed.
     global_route -start_incremental
     set_case_analysis 0 [get_ports scan_en]
-    repair_timing -setup -setup_margin 0 -repair_tns 100 \
-        -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    repair_timing -setup -setup_margin 5 -repair_tns 100 \
+        -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin 10 -skip_pin_swap -skip_gate_cloning
 

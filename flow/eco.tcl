@@ -6,8 +6,14 @@ source $flow_dir/load.tcl
 source $flow_dir/reports.tcl
 set pnr_dir $::env(PNR_DIR)
 set report_dir $pnr_dir/reports
-set input $pnr_dir/5_2_route.odb
-set output $pnr_dir/5_3_eco.odb
+
+# Pick the round's databases
+# Each round repairs the database of the round before, because the new
+# cells' own wires can leave a few picoseconds to the next round.
+set round $::env(ECO_ROUND)
+set stage 5_3_eco_round$round
+set input [expr {$round == 1 ? "$pnr_dir/5_2_route.odb" : "$pnr_dir/5_3_eco_round[expr {$round - 1}].odb"}]
+set output $pnr_dir/$stage.odb
 file delete $output
 read_db $input
 setup_design
@@ -88,15 +94,15 @@ proc count_markers {drc_report} {
 }
 
 # Time the routed block
-set spef $pnr_dir/5_3_eco_before.spef
+set spef $pnr_dir/${stage}_before.spef
 extract_routed $input $spef
 read_extracted $spef
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
-report_stage 5_3_eco_before
+report_stage ${stage}_before
 set before [eco_slacks]
 
-set drc_report $report_dir/5_3_eco_drc.rpt
+set drc_report $report_dir/${stage}_drc.rpt
 file delete $drc_report
 set added 0
 set resized 0
@@ -117,7 +123,7 @@ if {![violates $before]} {
     set markers [count_markers $drc_report]
     set routed [design_is_routed]
     set after $before
-    set candidate $pnr_dir/5_3_eco.odb.new
+    set candidate $pnr_dir/$stage.odb.new
     file copy -force $input $candidate
     file mtime $candidate [clock seconds]
 } else {
@@ -239,8 +245,8 @@ if {![violates $before]} {
     # also on a net that was not edited. That net's wires are destroyed and the
     # route is run again in a new session, because a second detailed_route in
     # the same session began with the first one's markers and stalled on them.
-    set placed $pnr_dir/5_3_eco_placed.odb
-    set candidate $pnr_dir/5_3_eco.odb.new
+    set placed $pnr_dir/${stage}_placed.odb
+    set candidate $pnr_dir/$stage.odb.new
     for {set attempt 1} {1} {incr attempt} {
         write_db $placed
         puts "eco: routing $placed, attempt $attempt"
@@ -280,16 +286,16 @@ if {![violates $before]} {
     puts "eco: $markers markers left"
 
     # Time the new wires
-    set spef $pnr_dir/5_3_eco.spef
+    set spef $pnr_dir/$stage.spef
     extract_routed $candidate $spef
     read_extracted $spef
     set after [eco_slacks]
 }
 
 # Report
-report_stage 5_3_eco
-set channel [open $report_dir/5_3_eco.txt w]
-puts $channel "5_3_eco, ps\n"
+report_stage $stage
+set channel [open $report_dir/$stage.txt w]
+puts $channel "$stage, ps\n"
 puts $channel [format "%-6s %-6s %10s %10s %12s %12s" corner check "WNS before" "WNS after" "TNS before" "TNS after"]
 foreach label {"slow setup" "fast setup" "slow hold" "fast hold"} old $before new $after {
     puts $channel [format "%-6s %-6s %10.1f %10.1f %12.1f %12.1f" {*}$label \
@@ -306,12 +312,12 @@ puts $channel "nets rerouted    $rerouted"
 puts $channel "router markers   $markers"
 puts $channel "all nets routed  [expr {$routed ? "yes" : "no"}]"
 close $channel
-puts [exec cat $report_dir/5_3_eco.txt]
+puts [exec cat $report_dir/$stage.txt]
 
 # Save
 if {$markers > 0 || !$routed} {
     error "eco: $markers markers left or nets unrouted, see $drc_report and $candidate"
 }
 file rename -force $candidate $output
-file delete $pnr_dir/5_3_eco_placed.odb
+file delete $pnr_dir/${stage}_placed.odb
 puts "eco: wrote $output"

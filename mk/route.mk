@@ -19,8 +19,25 @@ $(PNR_DIR)/5_1_grt.odb: $(BUILD)/stamps/pnr_global_route.sha256 $(PNR_DIR)/4_cts
 $(PNR_DIR)/5_2_route.odb: $(BUILD)/stamps/pnr_detail_route.sha256 $(PNR_DIR)/5_1_grt.odb
 	$(call run_openroad,flow/detail_route.tcl,5_2_route)
 
+# Repair the last violations in up to three rounds
+# A round that finds nothing to repair keeps its input, and the stage stops.
+ECO_ROUNDS := 1 2 3
+export ECO_ROUND
 $(PNR_DIR)/5_3_eco.odb: $(BUILD)/stamps/pnr_eco.sha256 $(PNR_DIR)/5_2_route.odb
-	$(call run_openroad,flow/eco.tcl,5_3_eco)
+	@rm -f $(PNR_DIR)/5_3_eco_round*.odb
+	@for round in $(ECO_ROUNDS); do \
+		$(MAKE) --no-print-directory eco_round ECO_ROUND=$$round || exit 1; \
+		last=$$round; \
+		if grep -q '^Nothing violated' $(PNR_DIR)/reports/5_3_eco_round$$round.txt; then break; fi; \
+	done; \
+	cp $(PNR_DIR)/reports/5_3_eco_round$$last.txt $(PNR_DIR)/reports/5_3_eco.txt; \
+	cp $(PNR_DIR)/reports/5_3_eco_round$${last}_drc.rpt $(PNR_DIR)/reports/5_3_eco_drc.rpt; \
+	cp $(PNR_DIR)/5_3_eco_round$$last.odb $@.new && mv $@.new $@; \
+	echo "pnr: ECO stopped after round $$last"
+
+.PHONY: eco_round
+eco_round:
+	$(call run_openroad,flow/eco.tcl,5_3_eco_round$(ECO_ROUND))
 
 $(PNR_DIR)/6_final.odb: $(BUILD)/stamps/pnr_final.sha256 $(PNR_DIR)/5_3_eco.odb
 	$(call run_openroad,flow/final.tcl,6_final)

@@ -856,6 +856,11 @@ above, so the outline stands as a limit for every later layout.
    * - core
      - 327.024 um x 108.810 um, 35,583.5 um²
 
+``flow/floorplan.tcl`` builds this outline whatever the netlist's area.
+One RTL change has been made since the freeze, for review row R2-5 (walks
+with one tag answer in acceptance order). It adds 1,505 cells, and the
+netlist of 51,461 cells and 5,956.4 um² fills 50.42% of the core.
+
 Timing budgets
 --------------
 

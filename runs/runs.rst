@@ -98,3 +98,14 @@ only from routed runs.
      - 63,395
      - not counted
      - 007_hold_eco_trials.rst
+   * - 8
+     - 4d05fc5 to routing, efff7da to 2abe3ae after it
+     - make signoff from a clean checkout, ECO in three rounds, SIGNOFF PASS
+     - +5.8 (extracted)
+     - 0
+     - +7.3 at FF (extracted)
+     - 0
+     - 0
+     - 58,218
+     - 7,233.2
+     - 008_closure.rst

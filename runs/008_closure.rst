@@ -11,8 +11,9 @@ same clone as they landed (efff7da to 2abe3ae); none of those commits
 touches an input of a stage up to detailed routing. ``make signoff
 SIGNOFF_FLAGS=--record`` failed only on the two pending hold rows, since
 nothing failed under them any more, and after the rows were removed
-``signoff run signoff/chinle_ptw.toml --record`` and ``--release`` were
-run on the same layout.
+``signoff run signoff/chinle_ptw.toml --record`` and ``--release`` each
+gave SIGNOFF PASS on the same layout (the release run with 31 checks
+passed, its record check included).
 
 .. image:: images/final_run8.png
 
@@ -226,6 +227,64 @@ and scan targets (utilization 50.42%), scan flush through all eight
 chains, the four-state reset check, the Vt mix and the clock tree check.
 ``make check_views`` passed on the views built from it.
 
+Hand-off views
+--------------
+
+``make handoff`` built the views from the final database with
+``HANDOFF_RUN`` = 8, ``make update_views`` copied the LEF and the three
+Liberty views into ``views/``, and sign-off's rebuilt check passed on
+them (4 of 4). ``make check_views`` loaded them as chip integration
+would, the LEF in a fresh OpenROAD session and each Liberty view in
+OpenSTA under a small top with the integration notes' port budgets:
+
+.. code-block:: text
+
+   check_views: L2 port       329 pins, north edge, M5, 128.892 to 235.308 um
+   check_views: TLB port      136 pins, south edge, M5, 128.892 to 235.308 um
+   check_views: register port  75 pins, west edge, M4, 62.556 to 108.972 um
+   check_views: supply VDD M9, 30 straps 1.600 um wide, pitch 10.800 um
+   check_views: ss clk_walk insertion delay 401.9 to 536.7 ps, the chip's registers at 469.3 ps
+   check_views: ff clk_walk insertion delay 247.6 to 335.0 ps, the chip's registers at 291.3 ps
+   check_views: ss L2 port   46 outputs clock to output 608.9 to 711.6 ps; slack setup 342.7, hold 129.6
+   check_views: ff TLB port  70 inputs hold 211.6 to 230.6 ps; slack hold 50.7 (req_base[0])
+   check_views: PASS
+
+Every port has arcs except the 29 constant outputs, ``scan_en`` and the
+supplies. The views model the functional mode only, the macros through
+their typical view at every corner, and no on-chip variation; on run 6
+they read up to 92 ps more setup slack and 56 ps more hold slack at the
+ports than the block's own timing (``doc/integration.rst``). That
+comparison was not repeated on run 8.
+
+Mutants
+-------
+
+The sign-off draw on the R2-5 RTL left two survivors in
+``ptw_cfg_bridge``. Mutant 91 (``request_level`` stuck at 1 in the
+``cfg_rdata`` load) loads a replayed read's data when a master holds
+``cfg_req`` past the acknowledge across a walk reset; ``reset_transfer``
+now holds a read across a walk reset at every release edge and checks
+that ``cfg_rdata`` changes only when ``cfg_ack`` rises, which catches it.
+Mutant 23 (``!cfg_ack`` stuck at 1 in the rule that raises the request
+level) differs from the RTL only at an edge where the request level is
+low, ``cfg_ack`` is high and ``cfg_req`` is high. The request level falls
+only while ``cfg_ack`` is high and ``cfg_req`` is low, and ``cfg_ack``
+falls only while the level is low, so that state lasts only until
+``cfg_ack`` falls, and the interface forbids raising ``cfg_req`` before
+``cfg_ack`` has been seen low. A register port reset clears both flops
+at one edge. ``make cfg_request_rule`` proves the rule with the walk
+side's acknowledge left free (unbounded, PDR), and its loose task, which
+drops the seen-low rule, fails as it must. The mutant cannot change an
+output under the interface's rules and stays listed. Run 8 caught 29 of
+30 and 20 of 20.
+
+The same work found that a master holding ``cfg_req`` past a walk reset
+has an already acknowledged access served again after the reset. For a
+read this is harmless; a CTRL or CMD write would be applied twice. The
+interface applies again a write in progress at the reset, and whether a
+held but acknowledged access counts as in progress is not stated. This
+case was not tested for writes.
+
 Worst setup paths
 -----------------
 
@@ -280,6 +339,10 @@ signed off, so it is not in the flow either.
 
 What was not run
 ----------------
+
+``make model`` passes on the released RTL's rules (message and cycle
+models). Neither model has request tags, so the R2-5 order is checked by
+the testbench alone (``model/README.rst``).
 
 Hold at TT is not repaired by the flow, which loads the slow and fast
 corners; sign-off timed it at +18.0 ps.

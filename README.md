@@ -23,8 +23,8 @@ The block is signed off. Run 8 was built by `make signoff` from a clean
 checkout placed so that `signoff lock` compares the lock. That run failed
 only on the two pending hold rows, because nothing failed under them any
 more. With the rows removed, `signoff run signoff/chinle_ptw.toml
---record` gave SIGNOFF PASS on the same layout, and `--release` was run on
-it as well (`runs/008_closure.rst`). Every project check passed on it:
+--record` gave SIGNOFF PASS on the same layout, and so did `signoff run
+signoff/chinle_ptw.toml --release` (`runs/008_closure.rst`). Every project check passed on it:
 memory release, floorplan and scan targets, scan flush, four-state reset,
 Vt mix, clock tree and the hand-off views. `signoff/pending` is empty.
 

@@ -127,8 +127,12 @@ answers at E0+17.
 
 A finished walk is moved into the response register only when no older
 busy walk has its tag, so that walks with one tag respond in the order of
-acceptance (review R2-5). The compare runs over the 16 slot tags in the
-cycle before the load. A walk held so waits on the older walk's response,
+acceptance (review R2-5). The comparison is held in a register with a
+bit for each pair of slots: when a walk's tag is written into its slot,
+the slot's bits take the new tag's comparison with every other slot's
+tag, so the response select starts from flops. ``make tag_pairs`` proves
+that every bit equals the comparison of the two stored tags after the
+first reset. A walk held so waits on the older walk's response,
 not on its descriptor, and the latencies above count to the registered
 descriptor, which an ordering wait never delays.
 
@@ -857,9 +861,13 @@ above, so the outline stands as a limit for every later layout.
      - 327.024 um x 108.810 um, 35,583.5 um²
 
 ``flow/floorplan.tcl`` builds this outline whatever the netlist's area.
-One RTL change has been made since the freeze, for review row R2-5 (walks
-with one tag answer in acceptance order). It adds 1,505 cells, and the
-netlist of 51,461 cells and 5,956.4 um² fills 50.42% of the core.
+Two RTL changes have been made since the freeze. The first, for review
+row R2-5 (walks with one tag answer in acceptance order), added 1,505
+cells (51,461 cells, 5,956.4 um², 50.42% of the core). The second
+registers R2-5's tag comparison, because it began run 8's worst setup
+path (``make setup_paths``: slot tag to ``rsp_data``, +5.8 ps at SS). The
+netlist then has 50,820 cells and 5,900.8 um², and fills 50.26% of the
+core.
 
 Timing budgets
 --------------

@@ -99,3 +99,15 @@ cfg_request_rule:
 		sby -f cfg_request_rule.sby -d $(abspath $(CHECKS_DIR))/cfg_request_rule/$$task $$task > /dev/null || exit 1; \
 		tail -1 $(abspath $(CHECKS_DIR))/cfg_request_rule/$$task/status; \
 	done
+
+# Prove the registered tag comparison of the walk slots
+# Every pair bit of equal_tags equals the comparison of the two stored tags
+# after the first reset, so the response order of equal tags is that of the
+# comparison it replaced. The stale task drops one update and must fail.
+.PHONY: tag_pairs
+tag_pairs:
+	@rm -rf $(CHECKS_DIR)/tag_pairs && mkdir -p $(CHECKS_DIR)/tag_pairs
+	cd tests/cases && for task in prove bmc stale; do \
+		sby -f tag_pairs.sby -d $(abspath $(CHECKS_DIR))/tag_pairs/$$task $$task > /dev/null || exit 1; \
+		tail -1 $(abspath $(CHECKS_DIR))/tag_pairs/$$task/status; \
+	done

@@ -199,17 +199,68 @@ module ptw_slots
   end
 
   // Equal tags
-  // same_tag[slot] marks the other slots that hold the slot's request tag. A
-  // slot's tag is written one edge after acceptance, and until then it may
-  // hold an old walk's tag; that slot is then the youngest, so the comparison
-  // is only read while it could not yet matter.
+  // same_tag[slot] marks the other slots that hold the slot's request tag.
+  // The comparison is registered, one bit per pair of slots, so that the
+  // response select starts from flops (setup, run 8: the worst path ran from
+  // a slot tag through the comparison to rsp_data). When a slot's tag is
+  // written, its pair bits take the new tag's comparison with the other
+  // slot's stored tag, which is the next comparison of the stored tags. Only
+  // one tag is written at an edge, and reset clears every tag, so every bit
+  // equals the comparison of the stored tags. A slot's tag is written one
+  // edge after acceptance, and until then it may hold an old walk's tag;
+  // that slot is then the youngest, so the comparison is only read while it
+  // could not yet matter.
+  logic [PAIRS-1:0] equal_tags;
+  logic             tag_clk;
+
+  ptw_clock_gate u_tag_gate (
+    .clk        (clk),
+    .enable     (new_write | rst),
+    .test_enable(scan_en),
+    .gated_clk  (tag_clk)
+  );
+
   for (genvar low = 0; low < WALK_SLOTS; low++) begin : g_tag_row
     for (genvar high = low + 1; high < WALK_SLOTS; high++) begin : g_tag_pair
-      assign same_tag[low][high] = tag[low] == tag[high];
-      assign same_tag[high][low] = same_tag[low][high];
+      localparam int PAIR = low * (2 * WALK_SLOTS - low - 1) / 2 + (high - low - 1);
+
+      always_ff @(posedge tag_clk) begin
+        if (rst) begin
+          equal_tags[PAIR] <= 1'b1;
+        end else if (new_write && new_slot[low]) begin
+          equal_tags[PAIR] <= new_tag == tag[high];
+        end else if (new_write && new_slot[high]) begin
+          equal_tags[PAIR] <= new_tag == tag[low];
+        end
+      end
+
+      assign same_tag[low][high] = equal_tags[PAIR];
+      assign same_tag[high][low] = equal_tags[PAIR];
     end
     assign same_tag[low][low] = 1'b0;
   end
+
+`ifdef FORMAL
+  // After the first reset every pair bit equals the comparison of the stored
+  // tags (make tag_pairs proves it, tests/cases/tag_pairs.sby).
+  logic formal_reset_done = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      formal_reset_done <= 1'b1;
+    end
+  end
+
+  for (genvar low = 0; low < WALK_SLOTS; low++) begin : g_tag_check_row
+    for (genvar high = low + 1; high < WALK_SLOTS; high++) begin : g_tag_check
+      always_comb begin
+        if (formal_reset_done) begin
+          assert (same_tag[low][high] == (tag[low] == tag[high]));
+        end
+      end
+    end
+  end
+`endif
 
   // Pick the oldest candidate and the oldest finished walk
   // A finished walk may respond only when no older busy walk has its tag, so

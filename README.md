@@ -122,7 +122,7 @@ You need the installed `signoff` command, which is the project's sign-off,
 and Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog and
 KLayout with the ASAP7 kit of OpenROAD-flow-scripts under `$FLOW_HOME`.
 `make model` needs rumur (Debian package `rumur`), and
-`make cfg_request_rule` needs SymbiYosys (`sby`) with the yices solver. The design has one
+`make cfg_request_rule` and `make tag_pairs` need SymbiYosys (`sby`) with the yices solver. The design has one
 level, so flat timing across a hierarchy does not apply.
 
 ## Building and testing
@@ -148,6 +148,7 @@ through global placement with the memory-release and floorplan checks, and
 | `make added_cells` | cells added after placement by cause, and hold buffers by the pins they end on |
 | `make setup_paths` | the ten worst setup paths of the final layout at SS |
 | `make cfg_request_rule` | the formal proof of the register port's request rule |
+| `make tag_pairs` | the formal proof that the registered tag comparison of the walk slots equals the comparison of the stored tags |
 | `make signoff` | every stage to GDS and the hand-off views, then `signoff` and the project's own checks (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make model` | both Murphi models (outside CI, about two minutes) |
 | `make checks` | scan flush through every chain, the four-state reset check in Icarus, the Vt mix, and clock skew and insertion delay |

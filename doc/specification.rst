@@ -407,14 +407,32 @@ Clocking
 
 ``clk_walk`` clocks every register except the cfg side of the bridge and
 the ``clk_cfg`` reset synchronizer. It enters on the west edge and runs
-on a trunk to a root at the centre of the strip. The macros' clock pins
-are on the register tree. ``clk_cfg`` drives only the west end. In the
-shift mode both clocks run at 10 ns with ``scan_en`` high.
+on a trunk, with three repeaters about 40 um apart, to a root at the
+centre of the strip. The macros' clock pins are on the register tree.
+``clk_cfg`` drives only the west end. In the shift mode both clocks run
+at 10 ns with ``scan_en`` high.
+
+``flow/cts.tcl`` builds the tree so that no clock wire needs splitting
+after it: a clock gate whose registers span more than 80 um along the
+strip (the install register slices over the four data channels, the
+first-beat buffers, the slots) gets a copy for each 80 um, with the same
+enables, each copy moves to its registers, and the tree builder splits
+wires at 57 um while it balances. Gated branches that come out early get
+a delay buffer ahead of their gate, and the leaf buffers at the extremes
+are resized.
+
+Each macro pair is clocked early by design: 60 ps before the mean
+arrival at the registers at SS (about 38 ps at FF), within 20 ps either
+way. That covers most of the 50 ps of hold at the macro inputs, so hold
+repair adds almost no buffers there, and gives the read path E2 to E3
+the same 60 ps of setup. The write paths into the macros pay for it, and
+kept about 510 ps of setup slack at SS after the tree of run 9.
 
 The clock tree is held to these targets on the final layout, with
 extracted parasitics and one corner loaded at a time. Skew is the spread
-of the late arrivals over every register and macro clock pin of the
-clock, and insertion delay is the latest arrival.
+of the late arrivals over the register clock pins of the clock, the
+macros aside, insertion delay is the latest arrival at any clock pin,
+and each macro's offset is the register mean less its arrival.
 ``scripts/check_clock_tree.tcl`` (``make check_clock_tree``) measures
 them, and sign-off itself holds the clock-pin slew to 60 ps at the
 typical corner.
@@ -434,6 +452,16 @@ typical corner.
      - 50 ps
      - 200 ps
      - 200 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - macro offset, SS
+     - macro offset, FF
+   * - ``clk_walk``
+     - 60 ps +- 20 ps
+     - 38 ps +- 20 ps
 
 Only these signals cross between the clocks:
 

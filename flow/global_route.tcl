@@ -11,14 +11,6 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints $::env(SDC_FILE)
 
-# Split long clock wires
-# Some leaf nets of the tree reach across a macro edge, and their far sinks
-# saw up to 95 ps of slew at TT, mostly from the wire. Wires over 60 um get a
-# buffer here, and the hold repair below takes up the change in latency.
-repair_clock_nets -max_wire_length 60
-detailed_placement
-estimate_parasitics -placement
-
 # Route
 # Overflow stops the stage here, since global_route fails without
 # -allow_congestion. The congestion report then shows where.

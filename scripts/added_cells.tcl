@@ -65,7 +65,14 @@ proc cause_of {inst} {
         {^clkbuf_} {return cts_buffer}
         {^clkload[0-9]+$} {return cts_load}
         {^delaybuf_[0-9]+_} {return cts_delay}
-        {^clk_walk_(trunk_driver|root_buffer|macro_buffer_[a-z0-9]+)$} {return flow_clock}
+        {^clk_walk_(trunk_driver|trunk_repeater_[0-9]+|root_buffer|macro_buffer_[a-z0-9]+|macro_delay_[0-9]+|trim_[0-9]+)$} {
+            return flow_clock
+        }
+        {_split_[0-9]+$} {
+            if {[regexp {^ICG} $master]} {
+                return flow_clock
+            }
+        }
         {^(wire|max_length|load_slew|fanout|max_cap)[0-9]+$} {
             return [expr {[on_clock_net $inst] ? "clock_repair" : "design_repair"}]
         }
@@ -90,7 +97,7 @@ set causes {
     cts_buffer     "clock_tree_synthesis clock buffers (clkbuf_)"
     cts_load       "clock_tree_synthesis dummy loads (clkload)"
     cts_delay      "clock_tree_synthesis latency buffers (delaybuf_)"
-    flow_clock     "flow/cts.tcl trunk and macro buffers"
+    flow_clock     "flow/cts.tcl trunk, macro and trim buffers and split clock gates"
     clock_repair   "repair_clock_nets buffers (clock nets)"
     design_repair  "repair_design buffers (signal nets)"
     setup_buffer   "repair_timing -setup buffers"

@@ -1,4 +1,4 @@
-# Clock tree skew and insertion delay
+# Clock tree skew, insertion delay and macro offset
 
 # Set the limits in ps
 # A tenth of the 1.25 ns period is the share of a clk_walk cycle given to skew.
@@ -13,6 +13,12 @@ set skew_limit(clk_cfg) 50
 set insertion_limit(clk_cfg,slow) 200
 # FF is the faster corner, so the SS figure also holds there.
 set insertion_limit(clk_cfg,fast) 200
+# The tree stage clocks the clk_walk macros this far before the register mean
+# (the FF figure follows from the SS one), for hold at their inputs. A macro
+# back on the register mean is then out of tolerance at both corners.
+set macro_offset(clk_walk,slow) 60
+set macro_offset(clk_walk,fast) 38
+set macro_tolerance 20
 
 proc fail {message} {
     puts "FAIL clock_tree: $message"
@@ -203,41 +209,75 @@ puts "clock_tree: $corner: wrote $arrival_file"
 set summary_file $report_dir/${corner}.txt
 set channel [open $summary_file w]
 puts $channel "Clock tree at $corner, late arrival of the rising edge at register and macro clock pins, ps\n"
-puts $channel [format "%-8s %-7s %5s %8s %8s %8s %8s" clock group pins min mean max skew]
+puts $channel [format "%-8s %-9s %5s %8s %8s %8s %8s" clock group pins min mean max spread]
 set failures {}
 foreach clock {clk_walk clk_cfg} {
-    set groups [dict create all {}]
+    set registers {}
+    set macros {}
     foreach entry $sorted($clock) {
-        dict lappend groups all [lindex $entry 1]
         if {[dict exists $macro_pins [lindex $entry 0]]} {
-            dict lappend groups macros [lindex $entry 1]
+            lappend macros $entry
+        } else {
+            lappend registers $entry
         }
     }
-    dict for {group times} $groups {
+    if {[llength $registers] == 0} {
+        fail "$corner: $clock clocks no register apart from macros"
+    }
+    foreach group {registers macros} {
+        set times [lmap entry [set $group] {lindex $entry 1}]
+        if {[llength $times] == 0} {
+            continue
+        }
         set minimum [tcl::mathfunc::min {*}$times]
         set maximum [tcl::mathfunc::max {*}$times]
-        set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
-        set line [format "%-8s %-7s %5d %8.1f %8.1f %8.1f %8.1f" $clock $group [llength $times] \
-            $minimum $mean $maximum [expr {$maximum - $minimum}]]
+        set mean($group) [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+        set line [format "%-8s %-9s %5d %8.1f %8.1f %8.1f %8.1f" $clock $group [llength $times] \
+            $minimum $mean($group) $maximum [expr {$maximum - $minimum}]]
         puts $channel $line
         puts "clock_tree: $corner: $line"
     }
 
-    lassign [lindex $sorted($clock) 0] earliest_pin minimum
-    lassign [lindex $sorted($clock) end] latest_pin maximum
+    # Judge the skew over the registers and the insertion delay over all pins
+    lassign [lindex $registers 0] earliest_pin minimum
+    lassign [lindex $registers end] latest_pin maximum
     set skew [expr {$maximum - $minimum}]
-    set line [format "%s skew %.1f ps of at most %d, insertion delay %.1f ps of at most %d, earliest %s, latest %s" \
-        $clock $skew $skew_limit($clock) $maximum $insertion_limit($clock,$corner) $earliest_pin $latest_pin]
+    lassign [lindex $sorted($clock) end] last_pin insertion
+    set line [format "%s register skew %.1f ps of at most %d, insertion delay %.1f ps of at most %d, earliest %s, latest %s" \
+        $clock $skew $skew_limit($clock) $insertion $insertion_limit($clock,$corner) $earliest_pin $last_pin]
     puts $channel $line
     puts "clock_tree: $corner: $line"
     if {$skew > $skew_limit($clock)} {
-        lappend failures [format "%s %s skew %.1f ps is over %d ps, from %s at %.1f ps to %s at %.1f ps" \
+        lappend failures [format "%s %s register skew %.1f ps is over %d ps, from %s at %.1f ps to %s at %.1f ps" \
             $corner $clock $skew $skew_limit($clock) $earliest_pin $minimum $latest_pin $maximum]
     }
-    if {$maximum > $insertion_limit($clock,$corner)} {
+    if {$insertion > $insertion_limit($clock,$corner)} {
         lappend failures [format "%s %s insertion delay %.1f ps is over %d ps at %s" \
-            $corner $clock $maximum $insertion_limit($clock,$corner) $latest_pin]
+            $corner $clock $insertion $insertion_limit($clock,$corner) $last_pin]
     }
+
+    # Judge each macro's offset from the register mean
+    if {[llength $macros] == 0} {
+        continue
+    }
+    if {![info exists macro_offset($clock,$corner)]} {
+        fail "$corner: $clock clocks [llength $macros] macros but has no macro offset target"
+    }
+    set target $macro_offset($clock,$corner)
+    set offsets {}
+    foreach entry $macros {
+        lassign $entry pin time
+        set offset [expr {$mean(registers) - $time}]
+        lappend offsets $offset
+        if {abs($offset - $target) > $macro_tolerance} {
+            lappend failures [format "%s %s macro %s is clocked %.1f ps before the register mean, outside %d +- %d ps" \
+                $corner $clock $pin $offset $target $macro_tolerance]
+        }
+    }
+    set line [format "%s macro offset %.1f to %.1f ps before the register mean, target %d +- %d ps" \
+        $clock [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $target $macro_tolerance]
+    puts $channel $line
+    puts "clock_tree: $corner: $line"
 }
 
 # Report the timer's own skew figures

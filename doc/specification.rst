@@ -894,7 +894,7 @@ row R2-5 (walks with one tag answer in acceptance order), added 1,505
 cells (51,461 cells, 5,956.4 um², 50.42% of the core). The second
 registers R2-5's tag comparison, because it began run 8's worst setup
 path (``make setup_paths``: slot tag to ``rsp_data``, +5.8 ps at SS). The
-netlist then has 50,820 cells and 5,900.8 um², and fills 50.26% of the
+netlist then has 51,257 cells and 5,931.5 um², and fills 50.35% of the
 core.
 
 Timing budgets

@@ -1345,6 +1345,7 @@ module chinle_ptw_tb;
 
     // equal tags behind an older miss, and one line at two levels
     tag_order(root);
+    tag_slots(root);
     self_map();
 
     // random merges on a small table set
@@ -1459,6 +1460,253 @@ module chinle_ptw_tb;
         !(tlb.answer_edge[a] < tlb.answer_edge[b] && tlb.answer_edge[b] < tlb.answer_edge[c]))
       fail($sformatf("merge: tag 8 answered at edges %0d %0d %0d for walks taken in that order", tlb.answer_edge[a],
                      tlb.answer_edge[b], tlb.answer_edge[c]));
+    wait_quiet(8);
+  endtask
+
+  // wait until every listed walk has answered, or the limit
+  task automatic wait_all(int serials [$], int limit);
+    int start;
+    start = walk_edge;
+    while (walk_edge - start < limit) begin
+      bit open;
+      open = 0;
+      foreach (serials[i])
+        if (!tlb.done(serials[i]))
+          open = 1;
+      if (!open)
+        break;
+      @(posedge clk_walk);
+    end
+  endtask
+
+  // Older slots of a round: every other slot along each cycle of slot + offset (mod 16),
+  // so that the slots at the offset from them are exactly the others.
+  function automatic bit [15:0] older_slots(int offset, bit other);
+    bit [15:0] mask, seen;
+    mask = '0;
+    seen = '0;
+    for (int first = 0; first < 16; first++)
+      if (!seen[first]) begin
+        int s;
+        bit take;
+        s = first;
+        take = !other;
+        do begin
+          seen[s] = 1;
+          mask[s] = take;
+          take = !take;
+          s = (s + offset) % 16;
+        end while (s != first);
+      end
+    return mask;
+  endfunction
+
+  // Walks of one tag in every pair of slots. Slots are taken lowest free first, so on an
+  // empty walker the n-th walk taken lands in slot n. Each round parks older walks and
+  // placeholders of spare tags in all 16 slots, answers the placeholders, and sends a
+  // younger hit of each older tag into the freed slot at the round's offset (mod 16)
+  // from its older walk. The 60 rounds give every ordered pair of slots a tag and its
+  // complement, so each tag bit is seen set and clear in both slots of every pair.
+  task automatic tag_slots(bit [27:0] root);
+    int        slot_count [16];
+    int        tag_count [16];
+    int        pairs, round;
+    bit [31:0] status;
+
+    // the rounds fill exactly 16 slots
+    reg_read(STATUS, status);
+    if (status[12:8] != 5'd16) begin
+      fail($sformatf("merge: slot rounds need 16 walk slots, STATUS reports %0d", status[12:8]));
+      return;
+    end
+
+    // four level 3 tables, hits on line 0 of the first, three cold lines a round from line 8
+    for (int table_index = 0; table_index < 4; table_index++)
+      for (int i = 0; i < 512; i++)
+        map(root, vpn_of(3, 15, table_index, i), 3, page_leaf(28'h0900000 + 28'(512 * table_index + i)));
+    idle_walk(vpn_of(3, 15, 0, 0), root, 4'h0, "????", "path of the slot rounds");
+    slot_count = '{default: 0};
+    tag_count = '{default: 0};
+    pairs = 0;
+    round = 0;
+
+    for (int offset = 1; offset < 16; offset++)
+      for (int variant = 0; variant < 4; variant++) begin
+        bit [15:0] older_mask;
+        bit [35:0] held_vpn [3];
+        bit [33:0] held [3];
+        bit [3:0]  tag_of [16];
+        bit        used [16];
+        int        older [16];
+        int        younger [16];
+        int        older_slot [16];
+        int        younger_slot [16];
+        bit        first_line [16];
+        int        spare [$];
+        int        placeholders [$];
+        int        free_slots [$];
+        int        round_tags [$];
+        int        early [$];
+        int        everyone [$];
+        int        passing [$];
+        int        count, last, passer;
+        bit        ready_seen;
+
+        wait_quiet(8);
+        older_mask = older_slots(offset, variant[0]);
+        note($sformatf("merge: slot round %0d, older walks in slots %h, younger walks at offset %0d", round,
+                       older_mask, offset));
+        for (int k = 0; k < 3; k++) begin
+          int n;
+          n = 3 * round + k;
+          held_vpn[k] = vpn_of(3, 15, n / 56, 8 * (8 + n % 56));
+          held[k] = line_of(root, held_vpn[k], 3);
+          l2.hold[held[k]] = 1;
+        end
+
+        // older tags, complemented in half the rounds, and the spare tags
+        used = '{default: 0};
+        for (int s = 0; s < 16; s++)
+          if (older_mask[s]) begin
+            tag_of[s] = 4'(s ^ offset) ^ {4{variant[1]}};
+            used[tag_of[s]] = 1;
+          end
+        for (int t = 15; t >= 0; t--)
+          if (!used[t])
+            spare.push_back(t);
+
+        // fill every slot in slot order
+        count = 0;
+        for (int s = 0; s < 16; s++) begin
+          if (older_mask[s]) begin
+            bit [3:0] t;
+            t = tag_of[s];
+            older[t] = tlb.offer(held_vpn[count % 2] + 36'(count / 2), root, t);
+            older_slot[t] = s;
+            first_line[t] = count % 2 == 0;
+            round_tags.push_back(t);
+            count++;
+            last = older[t];
+          end else begin
+            last = tlb.offer(held_vpn[2] + 36'(placeholders.size()), root, 4'(spare[placeholders.size()]));
+            placeholders.push_back(last);
+            free_slots.push_back(s);
+          end
+        end
+        wait_taken(last, 40, "slot round");
+        for (int k = 0; k < 3; k++)
+          if (l2.find_line(held[k]) < 0)
+            fail($sformatf("merge: slot round %0d: held line %h was not read", round, {held[k], 6'd0}));
+
+        // every slot busy, so no request can be taken
+        ready_seen = 0;
+        repeat (8) begin
+          @(posedge clk_walk);
+          if (req_ready !== 1'b0)
+            ready_seen = 1;
+        end
+        if (ready_seen)
+          fail($sformatf("merge: slot round %0d: req_ready high with 16 walks parked on held lines", round));
+
+        // release the placeholders, which pass the older walks of other tags
+        l2.hold.delete(held[2]);
+        wait_all(placeholders, 100);
+        foreach (placeholders[i])
+          if (!tlb.done(placeholders[i]))
+            fail($sformatf("merge: slot round %0d: walk of tag %0d in slot %0d held while only older walks of other tags wait",
+                           round, spare[i], free_slots[i]));
+        foreach (round_tags[i])
+          if (tlb.done(older[round_tags[i]]))
+            fail($sformatf("merge: slot round %0d: walk of tag %0d answered while its line is held", round,
+                           round_tags[i]));
+        wait_cycles(4);
+
+        // younger hits into the freed slots, and a hit of a spare tag before the last one
+        foreach (free_slots[j]) begin
+          int q;
+          bit [3:0] t;
+          q = (free_slots[j] - offset + 16) % 16;
+          t = tag_of[q];
+          if (!older_mask[q])
+            fail($sformatf("merge: slot round %0d: slot %0d has no older walk", round, q));
+          if (j == 7) begin
+            passer = tlb.offer(vpn_of(3, 15, 0, 7), root, 4'(spare[0]));
+            passing.push_back(passer);
+            wait_taken(passer, 0, "slot round");
+            wait_all(passing, 60);
+            if (!tlb.done(passer))
+              fail($sformatf("merge: slot round %0d: hit of tag %0d held behind walks of other tags", round, spare[0]));
+            wait_cycles(4);
+          end
+          younger[t] = tlb.offer(vpn_of(3, 15, 0, j), root, t);
+          younger_slot[t] = free_slots[j];
+          last = younger[t];
+        end
+        wait_taken(last, 40, "slot round");
+        foreach (round_tags[i]) begin
+          bit [3:0] t;
+          t = round_tags[i];
+          if (tlb.done(younger[t]))
+            fail($sformatf("merge: slot round %0d: hit of tag %0d in slot %0d answered while the older walk of tag %0d in slot %0d waits on the L2",
+                           round, t, younger_slot[t], t, older_slot[t]));
+        end
+
+        // first held line, whose tags answer while the others wait
+        foreach (round_tags[i])
+          if (first_line[round_tags[i]]) begin
+            early.push_back(older[round_tags[i]]);
+            early.push_back(younger[round_tags[i]]);
+          end
+        l2.hold.delete(held[0]);
+        wait_all(early, 150);
+        foreach (round_tags[i]) begin
+          bit [3:0] t;
+          t = round_tags[i];
+          if (first_line[t] && !(tlb.done(older[t]) && tlb.done(younger[t])))
+            fail($sformatf("merge: slot round %0d: tag %0d (slots %0d and %0d) not answered while only walks of other tags wait",
+                           round, t, older_slot[t], younger_slot[t]));
+          if (!first_line[t] && (tlb.done(older[t]) || tlb.done(younger[t])))
+            fail($sformatf("merge: slot round %0d: tag %0d answered while the older walk's line is held", round, t));
+        end
+
+        // second held line, then the order of each pair
+        l2.hold.delete(held[1]);
+        foreach (round_tags[i]) begin
+          everyone.push_back(older[round_tags[i]]);
+          everyone.push_back(younger[round_tags[i]]);
+        end
+        wait_all(everyone, 150);
+        foreach (round_tags[i]) begin
+          bit [3:0] t;
+          t = round_tags[i];
+          if (!tlb.done(older[t]) || !tlb.done(younger[t]))
+            fail($sformatf("merge: slot round %0d: tag %0d not answered after both lines returned", round, t));
+          else if (tlb.shown_edge[younger[t]] < tlb.answer_edge[older[t]])
+            fail($sformatf("merge: slot round %0d: younger walk of tag %0d (slot %0d) offered at %0d, before the older one (slot %0d) responded at %0d",
+                           round, t, younger_slot[t], tlb.shown_edge[younger[t]], older_slot[t],
+                           tlb.answer_edge[older[t]]));
+          else
+            pairs++;
+          slot_count[older_slot[t]]++;
+          tag_count[t]++;
+        end
+        round++;
+      end
+
+    // report what the rounds covered
+    begin
+      int slot_min, tag_min;
+      slot_min = 1 << 30;
+      tag_min = 1 << 30;
+      foreach (slot_count[s])
+        if (slot_count[s] < slot_min)
+          slot_min = slot_count[s];
+      foreach (tag_count[t])
+        if (tag_count[t] < tag_min)
+          tag_min = tag_count[t];
+      note($sformatf("merge: %0d slot rounds answered %0d tag pairs in order, older walk in each slot at least %0d times, each tag at least %0d times",
+                     round, pairs, slot_min, tag_min));
+    end
     wait_quiet(8);
   endtask
 

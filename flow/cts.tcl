@@ -293,12 +293,15 @@ proc gate_above {iterm} {
 
 # Put a BUFx4 in front of one clock pin
 proc add_delay_buffer {inst pin name} {
-    global block dbu
+    global block
     set input [$inst findITerm $pin]
     lassign [$input getAvgXY] found x y
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[$input getNet] getName]] \
-        -load_pins [get_pins [$inst getName]/$pin] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 1.0}]] \
-        -buffer_name $name -net_name ${name}_net
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    set feed [$input getNet]
+    $input disconnect
+    $input connect $net
+    place_clock_buffer $name BUFx4_ASAP7_75t_L [expr {$x / double($::dbu)}] [expr {$y / double($::dbu) + 1.0}] $feed $net
 }
 
 # Delay the early gated branches
@@ -334,13 +337,8 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
 }
 
-# Resize the leaf buffers at the extremes
-# A leaf buffer whose registers reach over 35 ps past the mean on one side
-# only is made a size stronger or weaker, with the same threshold voltage.
-set leaf_sizes {BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
-for {set pass 1} {$pass <= 4} {incr pass} {
-    set arrivals [register_arrivals]
-    set average [mean [dict values $arrivals]]
+# Arrivals of each leaf's registers, by the cell that drives them
+proc leaf_arrivals {arrivals} {
     set leaves [dict create]
     dict for {iterm time} $arrivals {
         set driver [[$iterm getNet] getFirstOutput]
@@ -348,6 +346,17 @@ for {set pass 1} {$pass <= 4} {incr pass} {
             dict lappend leaves [$driver getInst] $time
         }
     }
+    return $leaves
+}
+
+# Resize the leaf buffers at the extremes
+# A leaf buffer whose registers reach over 35 ps past the mean on one side
+# only is made a size stronger or weaker, with the same threshold voltage.
+set leaf_sizes {BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
+for {set pass 1} {$pass <= 4} {incr pass} {
+    set arrivals [register_arrivals]
+    set average [mean [dict values $arrivals]]
+    set leaves [leaf_arrivals $arrivals]
     set resized 0
     dict for {inst times} $leaves {
         if {![regexp {^(BUFx\d+f?)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt]} {
@@ -368,6 +377,52 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     estimate_parasitics -placement
     puts "cts: trim pass $pass resized $resized leaf buffers"
     if {$resized == 0} {
+        break
+    }
+}
+
+# Trim the leaves at the extremes
+# Leaves that the builder reached through its own wire repeaters, such as
+# the ungated registers at the west end, stay late or early by up to 50 ps
+# after the resizing above. A leaf whose registers all arrive over 25 ps
+# before the mean gets a BUFx4 ahead of it, and a leaf whose registers all
+# arrive over 25 ps after it has its driving buffer made a size stronger.
+for {set pass 1} {$pass <= 4} {incr pass} {
+    set arrivals [register_arrivals]
+    set average [mean [dict values $arrivals]]
+    set leaves [leaf_arrivals $arrivals]
+    set delayed 0
+    set resized 0
+    dict for {inst times} $leaves {
+        set input [clock_input $inst]
+        if {$input eq ""} {
+            continue
+        }
+        if {$average - [tcl::mathfunc::max {*}$times] > 25} {
+            add_delay_buffer $inst [[$input getMTerm] getName] clk_walk_trim_[incr trim_index]
+            incr delayed
+        } elseif {[tcl::mathfunc::min {*}$times] - $average > 25} {
+            set parent [[$input getNet] getFirstOutput]
+            if {$parent eq "NULL"} {
+                continue
+            }
+            set parent [$parent getInst]
+            if {![regexp {^(BUFx\d+f?)_ASAP7_75t_(\w+)$} [[$parent getMaster] getName] -> size vt]} {
+                continue
+            }
+            set index [lsearch $leaf_sizes $size]
+            if {$index >= 0 && $index + 1 < [llength $leaf_sizes]} {
+                set master [$db findMaster [lindex $leaf_sizes [expr {$index + 1}]]_ASAP7_75t_$vt]
+                if {$master ne "NULL"} {
+                    $parent swapMaster $master
+                    incr resized
+                }
+            }
+        }
+    }
+    estimate_parasitics -placement
+    puts "cts: leaf pass $pass delayed $delayed early leaves and resized $resized drivers of late ones"
+    if {$delayed + $resized == 0} {
         break
     }
 }

@@ -142,6 +142,15 @@ if {![violates $before]} {
         }]
     }
 
+    # List the hold misses at FF
+    set hold_misses {}
+    foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 100 \
+            -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+        set pin [get_property $path endpoint]
+        lappend hold_misses [get_full_name $pin] [[[sta::sta_to_db_pin $pin] getNet] getName]
+    }
+    puts "eco: [expr {[llength $hold_misses] / 2}] hold misses at FF before the repair"
+
     # Repair
     # The incremental router must be started first, because repair_timing
     # crashed on the routed database without it. Pin swaps, cloning and buffer
@@ -158,6 +167,30 @@ if {![violates $before]} {
         -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin 10 -skip_pin_swap -skip_gate_cloning
+
+    # Buffer the hold misses that the repair left
+    # repair_timing -hold can leave a missing endpoint without adding a cell
+    # (run 9: one scan-in pin at -0.1 ps at FF through three rounds), and
+    # after it the timer reads estimated wires on every net. The misses are
+    # therefore listed from the extracted timing before the repair, and each
+    # whose pin is still on its old net gets a BUFx2 in front of it, as long
+    # as the pin keeps 50 ps of setup slack.
+    set buffered 0
+    foreach {pin_name net_name} $hold_misses {
+        set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[$iterm getNet] getName] ne $net_name} {
+            continue
+        }
+        if {[get_property $pin slack_max] < 50} {
+            puts "eco: $pin_name misses hold but has too little setup slack for a buffer"
+            continue
+        }
+        incr buffered
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+            -buffer_name eco_hold_${round}_$buffered -net_name eco_hold_${round}_${buffered}_net
+    }
+    puts "eco: $buffered hold misses buffered after the repair"
 
     # Find the new and resized cells
     set changed {}

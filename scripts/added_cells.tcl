@@ -78,7 +78,7 @@ proc cause_of {inst} {
         }
         {^(rebuffer|split)[0-9]+$} {return setup_buffer}
         {^clone[0-9]+$} {return setup_clone}
-        {^hold[0-9]+$} {return hold}
+        {^(hold[0-9]+|eco_hold_[0-9]+_[0-9]+)$} {return hold}
         {^FILLER_[0-9]+_[0-9]+$} {
             if {[regexp {^(FILLER|DECAP)} $master]} {
                 return fill

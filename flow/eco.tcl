@@ -109,7 +109,20 @@ set resized 0
 set removed 0
 set rerouted 0
 
-if {![violates $before]} {
+# List the drivers of slew misses
+# Global route repairs slew with a 20% margin, but on run 9 some long
+# repair-buffer nets in the slots came out up to 9% over the 320 ps limit
+# once extracted, so the ECO also repairs slew.
+tee -quiet -variable slew_report {report_check_types -max_slew -violators}
+set slew_drivers [dict create]
+foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)$} $slew_report] {
+    set iterm [sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+        dict set slew_drivers [[$driver getInst] getName] [$driver getInst]
+    }
+}
+if {![violates $before] && [dict size $slew_drivers] == 0} {
     # Keep the routed database
     # The report holds the markers that the route stage left in the database,
     # so the final stage finds the same file either way.
@@ -150,6 +163,36 @@ if {![violates $before]} {
         lappend hold_misses [get_full_name $pin] [[[sta::sta_to_db_pin $pin] getNet] getName]
     }
     puts "eco: [expr {[llength $hold_misses] / 2}] hold misses at FF before the repair"
+
+    # Upsize the drivers of slew misses
+    # The driver of each net with a slew miss is swapped for the same cell
+    # with at least twice its drive.
+    set drive_sizes {
+        BUF {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
+        INV {1 2 3 4 5 6 8 11 13}
+    }
+    set upsized 0
+    dict for {name inst} $slew_drivers {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV)x(\d+)(f?)_ASAP7_75t_(\w+)$} $master -> kind drive suffix vt]} {
+            puts "eco: $name ($master) drives a slew miss and is not a buffer or inverter"
+            continue
+        }
+        set stronger ""
+        foreach size [dict get $drive_sizes $kind] {
+            if {[string trimright $size f] >= 2 * $drive} {
+                set stronger [[ord::get_db] findMaster ${kind}x${size}_ASAP7_75t_$vt]
+                break
+            }
+        }
+        if {$stronger eq "" || $stronger eq "NULL"} {
+            puts "eco: $name ($master) drives a slew miss and has no stronger size"
+            continue
+        }
+        $inst swapMaster $stronger
+        incr upsized
+    }
+    puts "eco: [dict size $slew_drivers] drivers of slew misses, $upsized upsized"
 
     # Repair
     # The incremental router must be started first, because repair_timing
@@ -335,7 +378,7 @@ foreach label {"slow setup" "fast setup" "slow hold" "fast hold"} old $before ne
         [lindex $old 0] [lindex $new 0] [lindex $old 1] [lindex $new 1]]
 }
 puts $channel "\nSetup is timed with scan_en at 0 and hold with scan_en free."
-if {![violates $before]} {
+if {![violates $before] && [dict size $slew_drivers] == 0} {
     puts $channel "Nothing violated before the ECO, so $input was kept unchanged."
 }
 puts $channel "\ncells added      $added"

@@ -419,14 +419,16 @@ first-beat buffers, the slots) gets a copy for each 80 um, with the same
 enables, each copy moves to its registers, and the tree builder splits
 wires at 57 um while it balances. Gated branches that come out early get
 a delay buffer ahead of their gate, and the leaf buffers at the extremes
-are resized.
+are resized. A leaf whose registers all arrive over 25 ps before the
+register mean then gets a delay buffer, and one whose registers all
+arrive over 25 ps after it has its driver upsized.
 
 Each macro pair is clocked early by design: 60 ps before the mean
 arrival at the registers at SS (about 38 ps at FF), within 20 ps either
 way. That covers most of the 50 ps of hold at the macro inputs, so hold
 repair adds almost no buffers there, and gives the read path E2 to E3
 the same 60 ps of setup. The write paths into the macros pay for it, and
-kept about 510 ps of setup slack at SS after the tree of run 9.
+kept about 540 ps of setup slack at SS after the tree of run 10.
 
 The clock tree is held to these targets on the final layout, with
 extracted parasitics and one corner loaded at a time. Skew is the spread

@@ -165,34 +165,83 @@ if {![violates $before] && [dict size $slew_drivers] == 0} {
     puts "eco: [expr {[llength $hold_misses] / 2}] hold misses at FF before the repair"
 
     # Upsize the drivers of slew misses
-    # The driver of each net with a slew miss is swapped for the same cell
-    # with at least twice its drive.
-    set drive_sizes {
-        BUF {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
-        INV {1 2 3 4 5 6 8 11 13}
+    # The driver of each net with a slew miss is swapped for the same
+    # function and threshold voltage with at least twice its drive, or the
+    # strongest there is. A driver that is already the strongest gets a copy
+    # of itself, fed from its own input, for the farther half of its loads.
+    set masters_by_base [dict create]
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            if {[regexp {^([A-Z][A-Za-z0-9]*?)x(\d+)(f?)_ASAP7_75t_(\w+)$} [$master getName] -> base drive suffix vt]} {
+                dict lappend masters_by_base ${base}_$vt [list $drive $master]
+            }
+        }
     }
     set upsized 0
+    set split 0
     dict for {name inst} $slew_drivers {
         set master [[$inst getMaster] getName]
-        if {![regexp {^(BUF|INV)x(\d+)(f?)_ASAP7_75t_(\w+)$} $master -> kind drive suffix vt]} {
-            puts "eco: $name ($master) drives a slew miss and is not a buffer or inverter"
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]
+                || ![regexp {^([A-Z][A-Za-z0-9]*?)x(\d+)(f?)_ASAP7_75t_(\w+)$} $master -> base drive suffix vt]} {
+            puts "eco: $name ($master) drives a slew miss and is left as it is"
             continue
         }
+        set sizes [lsort -integer -index 0 [dict get $masters_by_base ${base}_$vt]]
         set stronger ""
-        foreach size [dict get $drive_sizes $kind] {
-            if {[string trimright $size f] >= 2 * $drive} {
-                set stronger [[ord::get_db] findMaster ${kind}x${size}_ASAP7_75t_$vt]
+        foreach size $sizes {
+            if {[lindex $size 0] >= 2 * $drive} {
+                set stronger [lindex $size 1]
                 break
             }
         }
-        if {$stronger eq "" || $stronger eq "NULL"} {
-            puts "eco: $name ($master) drives a slew miss and has no stronger size"
+        if {$stronger eq "" && [lindex $sizes end 0] > $drive} {
+            set stronger [lindex $sizes end 1]
+        }
+        if {$stronger ne ""} {
+            $inst swapMaster $stronger
+            incr upsized
             continue
         }
-        $inst swapMaster $stronger
-        incr upsized
+
+        # Split the loads of a driver that has no stronger size
+        set output [$inst getFirstOutput]
+        lassign [$output getAvgXY] found x0 y0
+        set loads {}
+        foreach iterm [[$output getNet] getITerms] {
+            if {$iterm ne $output} {
+                lassign [$iterm getAvgXY] found x y
+                lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] $iterm $x $y]
+            }
+        }
+        set far [lrange [lsort -integer -decreasing -index 0 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
+        if {[llength $far] == 0} {
+            puts "eco: $name ($master) drives a slew miss and has one load"
+            continue
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach load $far {
+            incr sum_x [lindex $load 2]
+            incr sum_y [lindex $load 3]
+        }
+        incr split
+        set copy [odb::dbInst_create $block [$inst getMaster] eco_slew_${round}_$split]
+        $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+        $copy setPlacementStatus PLACED
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+            }
+        }
+        set net [odb::dbNet_create $block eco_slew_${round}_${split}_net]
+        [$copy getFirstOutput] connect $net
+        foreach load $far {
+            set iterm [lindex $load 1]
+            $iterm disconnect
+            $iterm connect $net
+        }
     }
-    puts "eco: [dict size $slew_drivers] drivers of slew misses, $upsized upsized"
+    puts "eco: [dict size $slew_drivers] drivers of slew misses, $upsized upsized, $split split"
 
     # Repair
     # The incremental router must be started first, because repair_timing

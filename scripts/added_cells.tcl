@@ -73,6 +73,7 @@ proc cause_of {inst} {
                 return flow_clock
             }
         }
+        {^eco_slew_[0-9]+_[0-9]+$} {return design_repair}
         {^(wire|max_length|load_slew|fanout|max_cap)[0-9]+$} {
             return [expr {[on_clock_net $inst] ? "clock_repair" : "design_repair"}]
         }

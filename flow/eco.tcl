@@ -115,11 +115,15 @@ set rerouted 0
 # once extracted, so the ECO also repairs slew.
 tee -quiet -variable slew_report {report_check_types -max_slew -violators}
 set slew_drivers [dict create]
+set slew_pins [dict create]
 foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)$} $slew_report] {
     set iterm [sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]]
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver ne "NULL"} {
         dict set slew_drivers [[$driver getInst] getName] [$driver getInst]
+        if {[$iterm isInputSignal]} {
+            dict lappend slew_pins [[$driver getInst] getName] $pin_name
+        }
     }
 }
 if {![violates $before] && [dict size $slew_drivers] == 0} {
@@ -168,7 +172,8 @@ if {![violates $before] && [dict size $slew_drivers] == 0} {
     # The driver of each net with a slew miss is swapped for the same
     # function and threshold voltage with at least twice its drive, or the
     # strongest there is. A driver that is already the strongest gets a copy
-    # of itself, fed from its own input, for the farther half of its loads.
+    # of itself, fed from its own input, for the farther half of its loads,
+    # and a flop gets a BUFx2 in front of each pin that misses.
     set masters_by_base [dict create]
     foreach library [[ord::get_db] getLibs] {
         foreach master [$library getMasters] {
@@ -183,7 +188,11 @@ if {![violates $before] && [dict size $slew_drivers] == 0} {
         set master [[$inst getMaster] getName]
         if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]
                 || ![regexp {^([A-Z][A-Za-z0-9]*?)x(\d+)(f?)_ASAP7_75t_(\w+)$} $master -> base drive suffix vt]} {
-            puts "eco: $name ($master) drives a slew miss and is left as it is"
+            foreach pin_name [lsort -unique [expr {[dict exists $slew_pins $name] ? [dict get $slew_pins $name] : {}}]] {
+                incr split
+                insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins [string map {[ \\[ ] \\]} $pin_name]] \
+                    -buffer_name eco_slew_${round}_$split -net_name eco_slew_${round}_${split}_net
+            }
             continue
         }
         set sizes [lsort -integer -index 0 [dict get $masters_by_base ${base}_$vt]]

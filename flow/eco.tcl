@@ -168,7 +168,25 @@ if {![violates $before] && [dict size $slew_drivers] == 0} {
     }
     puts "eco: [expr {[llength $hold_misses] / 2}] hold misses at FF before the repair"
 
+    # Repair
+    # The incremental router must be started first, because repair_timing
+    # crashed on the routed database without it. Pin swaps, cloning and buffer
+    # removal are left out since each rewires more nets than sizing or a buffer.
+    # Setup is repaired by sizing and threshold voltage alone, because its
+    # rebuffering stopped on a net whose global route no longer reached its
+    # pins (RSZ-0074).
+    # The hold margin covers the new cells' own wires, which the repair cannot
+    # see: run 7 estimated a macro write-data pin as met with a 3 ps margin,
+    # and it missed by 3.7 ps once routed.
+    global_route -start_incremental
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -setup_margin 5 -repair_tns 100 \
+        -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin 10 -skip_pin_swap -skip_gate_cloning
+
     # Upsize the drivers of slew misses
+    # This runs inside the incremental route, so that the new nets are routed.
     # The driver of each net with a slew miss is swapped for the same
     # function and threshold voltage with at least twice its drive, or the
     # strongest there is. A driver that is already the strongest gets a copy
@@ -184,6 +202,7 @@ if {![violates $before] && [dict size $slew_drivers] == 0} {
     }
     set upsized 0
     set split 0
+    set slew_nets {}
     dict for {name inst} $slew_drivers {
         set master [[$inst getMaster] getName]
         if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]
@@ -242,6 +261,7 @@ if {![violates $before] && [dict size $slew_drivers] == 0} {
                 [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
             }
         }
+        lappend slew_nets [$output getNet]
         set net [odb::dbNet_create $block eco_slew_${round}_${split}_net]
         [$copy getFirstOutput] connect $net
         foreach load $far {
@@ -251,23 +271,6 @@ if {![violates $before] && [dict size $slew_drivers] == 0} {
         }
     }
     puts "eco: [dict size $slew_drivers] drivers of slew misses, $upsized upsized, $split split"
-
-    # Repair
-    # The incremental router must be started first, because repair_timing
-    # crashed on the routed database without it. Pin swaps, cloning and buffer
-    # removal are left out since each rewires more nets than sizing or a buffer.
-    # Setup is repaired by sizing and threshold voltage alone, because its
-    # rebuffering stopped on a net whose global route no longer reached its
-    # pins (RSZ-0074).
-    # The hold margin covers the new cells' own wires, which the repair cannot
-    # see: run 7 estimated a macro write-data pin as met with a 3 ps margin,
-    # and it missed by 3.7 ps once routed.
-    global_route -start_incremental
-    set_case_analysis 0 [get_ports scan_en]
-    repair_timing -setup -setup_margin 5 -repair_tns 100 \
-        -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
-    unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin 10 -skip_pin_swap -skip_gate_cloning
 
     # Buffer the hold misses that the repair left
     # repair_timing -hold can leave a missing endpoint without adding a cell
@@ -353,6 +356,9 @@ if {![violates $before] && [dict size $slew_drivers] == 0} {
                 }
             }
         }
+    }
+    foreach net $slew_nets {
+        dict set nets [$net getName] $net
     }
     set rerouted [dict size $nets]
     puts "eco: $removed cells removed, $rerouted nets to reroute"

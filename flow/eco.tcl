@@ -232,11 +232,11 @@ if {![violates $before] && [dict size $slew_drivers] == 0} {
         }
 
         # Split the loads of a driver that has no stronger size
-        set output [$inst getFirstOutput]
-        lassign [$output getAvgXY] found x0 y0
+        set driver_pin [$inst getFirstOutput]
+        lassign [$driver_pin getAvgXY] found x0 y0
         set loads {}
-        foreach iterm [[$output getNet] getITerms] {
-            if {$iterm ne $output} {
+        foreach iterm [[$driver_pin getNet] getITerms] {
+            if {$iterm ne $driver_pin} {
                 lassign [$iterm getAvgXY] found x y
                 lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] $iterm $x $y]
             }
@@ -261,7 +261,7 @@ if {![violates $before] && [dict size $slew_drivers] == 0} {
                 [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
             }
         }
-        lappend slew_nets [$output getNet]
+        lappend slew_nets [$driver_pin getNet]
         set net [odb::dbNet_create $block eco_slew_${round}_${split}_net]
         [$copy getFirstOutput] connect $net
         foreach load $far {

@@ -109,3 +109,25 @@ only from routed runs.
      - 58,218
      - 7,233.2
      - 008_closure.rst
+   * - 9
+     - af58164
+     - routed with the split-gate tree and the ECO, not signed off (hold −0.1 ps on one scan-in pin, 4 slew misses)
+     - +5.0 (extracted)
+     - 0
+     - −0.1 at FF (extracted)
+     - 0
+     - 0
+     - not counted
+     - not counted
+     - 009_clock_tree.rst
+   * - 10
+     - af04371 to routing, 907c776 to 2e49393 after it
+     - make signoff from a clean checkout with the leaf trim, ECO with slew repair, SIGNOFF PASS
+     - +5.3 (extracted)
+     - 0
+     - +7.5 at FF (extracted)
+     - 0
+     - 0
+     - 57,516
+     - 7,258.4
+     - 009_clock_tree.rst

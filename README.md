@@ -9,9 +9,9 @@ It is one flat block, `chinle_ptw`, on ASAP7 at 800 MHz, with about 50,000
 standard cells and ten SRAM macros (eight fakeram_256x128 data slices and
 two fakeram7_256x34 tag macros).
 
-![Routed layout, cells coloured by unit](runs/images/final_run8.png)
+![Routed layout, cells coloured by unit](runs/images/final_run10.png)
 
-The picture is the routed layout of run 8 without fill: the walk slots in
+The picture is the routed layout of run 10 without fill: the walk slots in
 blue, the fill path in brown with its decoder in red, the read unit in
 olive, the lookup unit in pink (its line registers in the macro
 channels), the lookup decoder in purple, the registers in black, the
@@ -19,46 +19,43 @@ register-port bridge in green and the clock tree in orange. The L2 port is
 on the north edge, the TLB port on the south edge, and the register port,
 clocks and scan on the west edge.
 
-The block is signed off. Run 8 was built by `make signoff` from a clean
-checkout placed so that `signoff lock` compares the lock. That run failed
-only on the two pending hold rows, because nothing failed under them any
-more. With the rows removed, `signoff run signoff/chinle_ptw.toml
---record` gave SIGNOFF PASS on the same layout, and so did `signoff run
-signoff/chinle_ptw.toml --release` (`runs/008_closure.rst`). Every project check passed on it:
-memory release, floorplan and scan targets, scan flush, four-state reset,
-Vt mix, clock tree and the hand-off views. `signoff/pending` is empty.
+The block is signed off. Run 10 was built by `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout placed so that `signoff
+lock` compares the lock, and gave SIGNOFF PASS with every project check
+passing: memory release, floorplan and scan targets, scan flush,
+four-state reset, Vt mix, clock tree and the hand-off views
+(`runs/009_clock_tree.rst`). `signoff/pending` is empty.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_walk period, setup | 1.25 ns, slack at least 0 | +5.8 ps at SS, extracted | run 8 |
-| hold | slack at least 0 | +7.3 ps at FF, +18.0 ps at TT, +32.3 ps at SS | run 8 |
-| cells | about 50,000 | 51,461 synthesized, 58,218 placed and routed | run 8 |
-| SLVT share | at most 35% | 3.41% | run 8 |
-| starting utilization | 50% | 50.42% in the frozen outline | run 8 |
-| die outline | 331.344 um x 113.130 um, 37,484.9 um2 | as the limit | run 8 |
-| macro area | 11,980 to 11,995 um2 | 11,986.0 um2 | run 8 |
-| router markers | 0 | 0 | run 8 |
-| static IR drop, bump fed | at most 2% | 1.47% on VDD, 1.55% on VSS (10.9 mV) | run 8 |
-| power, workload | | 47.1 mW | run 8 |
-| clk_walk skew, SS and FF | at most 125 ps | 123.2 ps, 81.6 ps | run 8 |
-| clk_walk insertion delay | at most 600 ps (SS), 400 ps (FF) | 580.0 ps, 359.4 ps | run 8 |
-| DRC and LVS | clean | clean | run 8 |
-| coverage | 90% of lines and branches | 100% and 100% | run 8 |
-| mutants | 85% and 70% caught | 29 of 30, 20 of 20 | run 8 |
+| clk_walk period, setup | 1.25 ns, slack at least 0 | +5.3 ps at SS, extracted | run 10 |
+| hold | slack at least 0 | +7.5 ps at FF, +18.1 ps at TT, +33.0 ps at SS | run 10 |
+| cells | about 50,000 | 51,257 synthesized, 57,516 placed and routed | run 10 |
+| SLVT share | at most 35% | 4.60% | run 10 |
+| starting utilization | 50% | 50.35% in the frozen outline | run 10 |
+| die outline | 331.344 um x 113.130 um, 37,484.9 um2 | as the limit | run 10 |
+| macro area | 11,980 to 11,995 um2 | 11,986.0 um2 | run 10 |
+| router markers | 0 | 0 | run 10 |
+| static IR drop, bump fed | at most 2% | 1.47% on VDD, 1.55% on VSS (10.9 mV) | run 10 |
+| power, workload | | 47.4 mW | run 10 |
+| clk_walk register skew, SS and FF | at most 125 ps | 77.9 ps, 58.5 ps | run 10 |
+| clk_walk insertion delay | at most 600 ps (SS), 400 ps (FF) | 529.1 ps, 336.5 ps | run 10 |
+| macro clock offset, SS and FF | 60 ps +- 20, 38 ps +- 20 | 53.4 to 76.7 ps, 31.1 to 54.0 ps | run 10 |
+| DRC and LVS | clean | clean | run 10 |
+| coverage | 90% of lines and branches | 100% and 100% | run 10 |
+| mutants | 85% and 70% caught | 29 of 30, 20 of 20 | run 10 |
 | hit latency | at most 5 cycles | 5 | bench, workload run |
 | fill wake | at most 1 cycle | 1 | bench, workload run |
 | lookups per cycle | at least 0.95 | 1.000 | bench, workload run |
 | fill cycles per line | at most 2.0 | 2.000 | bench, workload run |
 
-The figures come from run 8, built from commit 4d05fc5 through detailed
-routing; its ECO rounds, hand-off views and sign-off ran at the commits
-up to 2abe3ae, which change no input of the earlier stages
-(`runs/008_closure.rst`). `runs/runs.rst` has every run, and
-`runs/signoff.csv` the recorded sign-off figures. The memory-release
-script passes on the technology set-up and on the synthesized and final
-netlists of run 8.
+The figures come from run 10, built from commit af04371 through detailed
+routing; its ECO stage, hand-off views and sign-off ran at the commits
+up to 2e49393, which change no input of the earlier stages
+(`runs/009_clock_tree.rst`). `runs/runs.rst` has every run, and
+`runs/signoff.csv` the recorded sign-off figures.
 
 ## Status
 
@@ -75,35 +72,43 @@ the flow from synthesis to GDS with eight scan chains, the designed clock
 tree and a bump-fed power grid. The hand-off views build with
 `make handoff`.
 
-After the freeze, the R2-5 change (walks with one tag answer in the order
-of acceptance) is the one RTL change. The ECO stage (`make eco`, up to
-three rounds on the routed database) closed the last setup and hold
-misses of run 8.
+After the freeze there are two RTL changes: R2-5 (walks with one tag
+answer in the order of acceptance) and the registered R2-5 tag
+comparison, which began run 8's worst setup path (`make tag_pairs`
+proves it equal to the comparison). The clock tree stage splits clock
+gates whose registers span more than 80 um, lets the builder split wires
+at 57 um, trims the extreme leaves and clocks the macros 60 ps early, so
+no clock wire is split after it. The ECO stage (`make eco`, up to three
+rounds on the routed database) repairs the last setup, hold and slew
+misses.
 
-Open, with their figures and causes in `runs/008_closure.rst`:
+Open, with their figures and causes in `runs/009_clock_tree.rst`:
 
-- Setup at SS is +5.8 ps. The worst paths are logic depth: the response
-  select behind the R2-5 tag compare, and the fill wake path.
-- clk_walk skew at SS is 123.2 ps against 125. A tree with the builder's
-  wire limit at 57 um, trimmed gated branches and macros clocked 60 ps
-  early read 71.7 ps at placement and 83.7 ps at global route on run 8's
-  placement, and cut the macro inputs that miss hold from 673 to 4, but
-  it has not been routed, so it is not in the flow.
+- Setup at SS is +5.3 ps. The worst paths are a slot's level select into
+  its own registers, logic depth with 6 to 14% of the delay in wires.
 - Hold repair still builds every fix from BUFx2, because the kit's stock
   bar also covers its hold buffers. Freeing them for hold repair alone
-  halved the hold cells in a trial on run 6 that was not signed off.
-- Mutant 23 of the sign-off draw survives: it changes the register port
+  halved the hold cells in a trial on run 6 that was not signed off. The
+  scan-in class (3,167 of 5,251 hold buffers) is the largest, since the
+  chains are stitched before the tree splits clock gates.
+- Mutant 25 of the sign-off draw survives: it changes the register port
   only when `cfg_req` rises while `cfg_ack` is still high, which the
   interface forbids (`make cfg_request_rule` proves the rule).
 - Held walks of one tag can fill all 16 slots and hold back requests of
   other tags (`tests/cases/equal_tag_order.rst`).
+- A held, already acknowledged register write across a walk reset is
+  applied again after the reset; the interface does not say whether that
+  counts as in progress, and it is not tested.
+- The integration notes' port timing tables, power split, pin and strap
+  geometry and IR figures are still run 6's, and marked so.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is run 8's layout with the views in `views/` (abstract LEF
+Release 1.1 is run 10's layout with the views in `views/` (abstract LEF
 and Liberty at SS, TT and FF, each naming its generator and run), held
 to the layout by sign-off's rebuilt check. It is signed off by `signoff`
-with SIGNOFF PASS, `--release` included, and every own check.
+with SIGNOFF PASS, `--release` included, and every own check. It
+replaces release 1.0 (run 8), whose clk_walk skew was 123.2 ps at SS.
 
 Known limitations:
 
@@ -114,7 +119,7 @@ Known limitations:
   of picoseconds more optimistic than the block's own timing at its
   ports (`doc/integration.rst`).
 - Hold at TT is not repaired by the flow, which loads SS and FF. Sign-off
-  times TT and passes it (+18.0 ps).
+  times TT and passes it (+18.1 ps).
 
 ## Tools
 

@@ -128,6 +128,15 @@ Sign-off
    figures: ... synth_cells=51257 cell_area_um2=7258.4 wire_length_um=5.0271e+05 power_mw=47.416 setup_slack_ns=0.005274 hold_slack_ns=0.007521 ...
    SIGNOFF PASS chinle_ptw: 30 passed; not applicable: frozen, antenna, levels, record
 
+``signoff run signoff/chinle_ptw.toml --release`` on the same layout, in
+the same clone at 7aeeae2, gave SIGNOFF PASS with 31 checks passed, its
+record check against ``runs/signoff.csv`` included.
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS chinle_ptw: 31 passed; not applicable: frozen, antenna, levels
+
    clock_tree: slow: clk_walk register skew 77.9 ps of at most 125, insertion delay 529.1 ps of at most 600
    clock_tree: slow: clk_walk macro offset 53.4 to 76.7 ps before the register mean, target 60 +- 20 ps
    clock_tree: fast: clk_walk register skew 58.5 ps of at most 125, insertion delay 336.5 ps of at most 400

@@ -3,6 +3,7 @@
 set corners {slow fast}
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/reports.tcl
+source [file dirname [info script]]/hold.tcl
 set pnr_dir $::env(PNR_DIR)
 set report_dir $pnr_dir/reports
 read_db $pnr_dir/3_place.odb
@@ -550,6 +551,12 @@ dict for {group choice} $best {
     puts [format "cts: macro pair %s clocked %.1f ps before the register mean at SS, %s" $group [expr {$macro_offset - $error}] $size]
 }
 
+# Stitch the chains again by clock leaf
+# The chains were stitched by clock gate before the tree, and the gates that
+# were split above have copies on either side of many links.
+source [file dirname [info script]]/scan_restitch.tcl
+estimate_parasitics -placement
+
 # Time the built tree
 # The SDC is read again with the tree marked as built, so that the clocks are
 # propagated and the port budgets count from the mean register arrival.
@@ -566,8 +573,14 @@ unset_case_analysis [get_ports scan_en]
 
 # Repair hold with scan_en free
 # Both corners are loaded, so the FF corner and the shift paths are covered.
-# The margin stands for the change from placement wires to routed wires.
-repair_timing -hold -hold_margin 10
+# The margins stand for the change from placement wires to routed wires. A
+# link within one clock leaf changes least, since both flops share the leaf
+# wire and the link is short.
+set scan_links [scan_links]
+report_scan_links cts $scan_links
+repair_scan_hold cts {same_leaf 5 cross_leaf 15 long_wire 20} $scan_links
+estimate_parasitics -placement
+repair_hold_except_scan cts $scan_links -hold_margin 10
 
 # Legalize
 detailed_placement

@@ -4,6 +4,7 @@ set corners {slow fast}
 set flow_dir [file dirname [info script]]
 source $flow_dir/load.tcl
 source $flow_dir/reports.tcl
+source $flow_dir/hold.tcl
 set pnr_dir $::env(PNR_DIR)
 set report_dir $pnr_dir/reports
 
@@ -183,7 +184,10 @@ if {![violates $before] && [dict size $slew_drivers] == 0} {
     repair_timing -setup -setup_margin 5 -repair_tns 100 \
         -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
     unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin 10 -skip_pin_swap -skip_gate_cloning
+    set scan_links [scan_links]
+    report_scan_links ${stage}_before $scan_links
+    repair_scan_hold "eco $round" {same_leaf 3 cross_leaf 3 long_wire 3} $scan_links
+    repair_hold_except_scan "eco $round" $scan_links -hold_margin 10 -skip_pin_swap -skip_gate_cloning
 
     # Upsize the drivers of slew misses
     # This runs inside the incremental route, so that the new nets are routed.
@@ -280,6 +284,7 @@ if {![violates $before] && [dict size $slew_drivers] == 0} {
     # whose pin is still on its old net gets a BUFx2 in front of it, as long
     # as the pin keeps 50 ps of setup slack.
     set buffered 0
+    set before_buffers [instance_names]
     foreach {pin_name net_name} $hold_misses {
         set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
         set iterm [sta::sta_to_db_pin $pin]
@@ -294,6 +299,7 @@ if {![violates $before] && [dict size $slew_drivers] == 0} {
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
             -buffer_name eco_hold_${round}_$buffered -net_name eco_hold_${round}_${buffered}_net
     }
+    mark_hold_cells $before_buffers "eco $round"
     puts "eco: $buffered hold misses buffered after the repair"
 
     # Find the new and resized cells

@@ -3,6 +3,7 @@
 set corners {slow fast}
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/reports.tcl
+source [file dirname [info script]]/hold.tcl
 set pnr_dir $::env(PNR_DIR)
 set report_dir $pnr_dir/reports
 read_db $pnr_dir/5_3_eco.odb
@@ -50,6 +51,7 @@ read_constraints $::env(SDC_FILE)
 
 # Report
 report_stage 6_final
+report_scan_links 6_final [scan_links]
 report_wire_length -summary -detailed_route
 report_cell_usage
 

@@ -3,6 +3,7 @@
 set corners {slow fast}
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/reports.tcl
+source [file dirname [info script]]/hold.tcl
 set pnr_dir $::env(PNR_DIR)
 set report_dir $pnr_dir/reports
 read_db $pnr_dir/4_cts.odb
@@ -33,7 +34,10 @@ repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 40 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 15
+set scan_links [scan_links]
+report_scan_links 5_1_grt $scan_links
+repair_scan_hold grt {same_leaf 4 cross_leaf 12 long_wire 15} $scan_links
+repair_hold_except_scan grt $scan_links -hold_margin 15
 
 # Reroute the moved cells
 global_route -start_incremental

@@ -76,13 +76,19 @@ check_clock_tree: $(CHECKS_DIR)/clock_tree.pass
 	@echo "clock_tree: $(CLOCK_DB) passed at slow and fast, figures in $(CHECKS_DIR)/clock_tree"
 
 # Count the cells added after placement, and list the worst setup paths
-# Both are reports for the run records, not pass or fail checks.
+# Both are reports for the run records, not pass or fail checks. The count
+# still stops on a cell it cannot name, and the status is kept past tee,
+# because /bin/sh has no pipefail.
 ADDED_AFTER_DB ?= $(BUILD)/pnr/6_final.odb
 .PHONY: added_cells setup_paths
 added_cells:
 	@mkdir -p $(CHECKS_DIR)
-	BEFORE_DB=$(BUILD)/pnr/3_place.odb AFTER_DB=$(ADDED_AFTER_DB) \
-		openroad -no_init -no_splash -exit -threads 1 scripts/added_cells.tcl | tee $(CHECKS_DIR)/added_cells.txt
+	@rm -f $(CHECKS_DIR)/added_cells.status
+	{ BEFORE_DB=$(BUILD)/pnr/3_place.odb AFTER_DB=$(ADDED_AFTER_DB) \
+		openroad -no_init -no_splash -exit -threads 1 scripts/added_cells.tcl 2>&1; \
+		echo $$? > $(CHECKS_DIR)/added_cells.status; } | tee $(CHECKS_DIR)/added_cells.txt
+	@status=$$(cat $(CHECKS_DIR)/added_cells.status); rm -f $(CHECKS_DIR)/added_cells.status; \
+		if [ "$$status" != 0 ]; then echo "FAIL added_cells: see $(CHECKS_DIR)/added_cells.txt"; exit 1; fi
 
 setup_paths:
 	@mkdir -p $(CHECKS_DIR)

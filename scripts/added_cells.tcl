@@ -43,6 +43,60 @@ foreach {side block} [list before $before after $after] {
     puts "added_cells: [dict size $masters($side)] cells $side, taps, fill and macros included"
 }
 
+# Read the hold marks
+# A flow step that adds or changes a cell for hold gives it a hold_stage
+# property naming the step, and the mark outranks the cell's name. A mark
+# that is empty or sits on anything but a buffer or an HB cell stops the count.
+set bad_marks {}
+foreach {side block} [list before $before after $after] {
+    set marks($side) [dict create]
+    foreach inst [$block getInsts] {
+        set property [odb::dbStringProperty_find $inst hold_stage]
+        if {$property eq "NULL"} {
+            continue
+        }
+        set stage [$property getValue]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUFx[0-9]+f?|HB[1-4]xp67)_ASAP7_75t_(L|R|SL)$} $master]} {
+            lappend bad_marks "[$inst getName] ($master) in the $side database, hold_stage \"$stage\" on a cell that is not a buffer or delay cell"
+        } elseif {[string trim $stage] eq ""} {
+            lappend bad_marks "[$inst getName] ($master) in the $side database, empty hold_stage"
+        } else {
+            dict set marks($side) [$inst getName] $stage
+        }
+    }
+}
+if {[llength $bad_marks] > 0} {
+    fail "[llength $bad_marks] cells carry a hold_stage that is not valid:\n[join [lsort $bad_marks] \n]"
+}
+puts "added_cells: [dict size $marks(before)] cells marked hold_stage before, [dict size $marks(after)] after"
+
+# Name the hold stage of a cell
+# The kit's HB cells are kept for hold repair alone, so every HB cell is a
+# hold cell. Databases from before the mark carry only the cell names. A cell
+# not made for hold gets an empty stage.
+proc is_delay_cell {master} {
+    return [regexp {^HB[1-4]xp67_ASAP7_75t_(L|R|SL)$} [$master getName]]
+}
+
+proc hold_stage {name master} {
+    global marks
+    if {[dict exists $marks(after) $name]} {
+        return [dict get $marks(after) $name]
+    }
+    regsub {^.*[^\\]/} $name {} leaf
+    if {[regexp {^hold[0-9]+$} $leaf]} {
+        return "repair_timing -hold (stage not recorded)"
+    }
+    if {[regexp {^eco_hold_[0-9]+_[0-9]+$} $leaf]} {
+        return "ECO hold buffer"
+    }
+    if {[is_delay_cell $master]} {
+        return "HB cell (stage not recorded)"
+    }
+    return ""
+}
+
 # Name the cause of an added cell
 # OpenROAD names what it inserts by a prefix on the leaf name. Buffers from
 # repair_design and repair_clock_nets share prefixes, so the net they sit on
@@ -79,7 +133,6 @@ proc cause_of {inst} {
         }
         {^(rebuffer|split)[0-9]+$} {return setup_buffer}
         {^clone[0-9]+$} {return setup_clone}
-        {^(hold[0-9]+|eco_hold_[0-9]+_[0-9]+)$} {return hold}
         {^FILLER_[0-9]+_[0-9]+$} {
             if {[regexp {^(FILLER|DECAP)} $master]} {
                 return fill
@@ -103,7 +156,7 @@ set causes {
     design_repair  "repair_design buffers (signal nets)"
     setup_buffer   "repair_timing -setup buffers"
     setup_clone    "repair_timing -setup clones"
-    hold           "repair_timing -hold buffers"
+    hold           "hold buffers and delay cells, every stage"
     fill           "filler_placement fill and decaps"
     tap            "tap and end cells"
 }
@@ -120,28 +173,34 @@ dict for {name master} $masters(after) {
         continue
     }
     set inst [$after findInst $name]
-    set key [cause_of $inst]
+    set stage [hold_stage $name $master]
+    if {$stage ne ""} {
+        set key hold
+        lappend hold_cells [list $inst $stage [area $master] 0]
+    } else {
+        set key [cause_of $inst]
+    }
     if {$key eq ""} {
         lappend unknown "$name ([$master getName])"
         continue
     }
     incr count($key)
     set cause_area($key) [expr {$cause_area($key) + [area $master]}]
-    if {$key eq "hold"} {
-        lappend hold_cells $inst
-    }
 }
 if {[llength $unknown] > 0} {
     fail "[llength $unknown] added cells have a name of no known cause:\n[join [lsort $unknown] \n]"
 }
 
 # Class the kept cells that changed master
-# A change of the threshold voltage suffix alone is a VT swap. Clock gates are
-# counted apart, because flow/cts.tcl upsizes them before the tree is built.
-foreach key {vt size gate removed} {
+# A kept cell that became a hold cell (made an HB cell or marked) counts by
+# its change of area, even where its master is unchanged. A change of the
+# threshold voltage suffix alone is a VT swap. Clock gates are counted apart,
+# because flow/cts.tcl upsizes them before the tree is built.
+foreach key {hold_kept vt size gate removed} {
     set count($key) 0
     set cause_area($key) 0.0
 }
+set held_before 0
 dict for {name old} $masters(before) {
     if {![dict exists $masters(after) $name]} {
         incr count(removed)
@@ -149,6 +208,16 @@ dict for {name old} $masters(before) {
         continue
     }
     set new [dict get $masters(after) $name]
+    set was_held [expr {[dict exists $marks(before) $name] || [is_delay_cell $old]}]
+    set held [expr {[dict exists $marks(after) $name] || [is_delay_cell $new]}]
+    incr held_before $was_held
+    if {$held && (!$was_held || [$new getName] ne [$old getName])} {
+        set change [expr {[area $new] - [area $old]}]
+        incr count(hold_kept)
+        set cause_area(hold_kept) [expr {$cause_area(hold_kept) + $change}]
+        lappend hold_cells [list [$after findInst $name] [hold_stage $name $new] $change 1]
+        continue
+    }
     if {[$new getName] eq [$old getName]} {
         continue
     }
@@ -178,15 +247,52 @@ dict for {key label} $causes {
 }
 puts [format "%-52s %8d %11.2f" "added in all" $added $added_area]
 foreach {key label} {
-    vt      "resized, threshold voltage only"
-    size    "resized, drive strength or function"
-    gate    "clock gates resized"
-    removed "removed"
+    hold_kept "kept cells made hold cells"
+    vt        "resized, threshold voltage only"
+    size      "resized, drive strength or function"
+    gate      "clock gates resized"
+    removed   "removed"
 } {
     puts [format "%-52s %8d %+11.2f" $label $count($key) $cause_area($key)]
 }
+puts "added_cells: $held_before kept cells were hold cells already in [file tail $::env(BEFORE_DB)] and are not counted"
 
-# Class a pin that a hold buffer chain ends on
+# Print the hold cells by stage and by master
+# A kept cell made a hold cell counts by its change of area. Stages are put in
+# flow order, and the names of other steps follow.
+proc stage_rank {stage} {
+    set rank [lsearch -exact {cts grt eco} [lindex [split $stage] 0]]
+    return [expr {$rank < 0 ? 3 : $rank}]
+}
+
+foreach {title field} {stage 1 master 0} {
+    set groups [dict create]
+    foreach cell $hold_cells {
+        lassign $cell inst stage change kept
+        set group [expr {$field ? $stage : [[$inst getMaster] getName]}]
+        if {![dict exists $groups $group]} {
+            dict set groups $group {0 0 0.0}
+        }
+        lassign [dict get $groups $group] added_cells kept_cells group_area
+        dict set groups $group [list [expr {$added_cells + !$kept}] [expr {$kept_cells + $kept}] \
+            [expr {$group_area + $change}]]
+    }
+    set order [lsort -dictionary [dict keys $groups]]
+    if {$title eq "stage"} {
+        set ranked [lmap group $order {list [stage_rank $group] $group}]
+        set order [lmap pair [lsort -integer -index 0 $ranked] {lindex $pair 1}]
+    }
+    puts ""
+    puts "added_cells: hold cells by $title"
+    puts [format "%-44s %8s %8s %11s" $title added kept "area um2"]
+    foreach group $order {
+        puts [format "%-44s %8d %8d %11.2f" $group {*}[dict get $groups $group]]
+    }
+    puts [format "%-44s %8d %8d %11.2f" "all hold cells" $count(hold) $count(hold_kept) \
+        [expr {$cause_area(hold) + $cause_area(hold_kept)}]]
+}
+
+# Class a pin that a hold cell chain ends on
 proc end_class {iterm} {
     set master [[$iterm getInst] getMaster]
     set pin [[$iterm getMTerm] getName]
@@ -237,7 +343,7 @@ proc net_ends {net} {
         set master [$inst getMaster]
         if {[is_end $master]} {
             set pin [[$iterm getMTerm] getName]
-            lappend found [list [end_class $iterm] [$inst getName]/$pin [$master getName]/$pin 0]
+            lappend found [list [end_class $iterm] [$inst getName]/$pin [$master getName]/$pin 0 $iterm]
             continue
         }
         set name [$inst getName]
@@ -256,13 +362,13 @@ proc net_ends {net} {
     }
     foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "OUTPUT"} {
-            lappend found [list output_port [$bterm getName] port 0]
+            lappend found [list output_port [$bterm getName] port 0 {}]
         }
     }
     return $found
 }
 
-# Class the hold buffers by the pins they end on
+# Class the hold cells by the pins they end on
 set end_classes {
     scan_in       "scan shift, SI of a scan flop"
     flop_data     "functional, D of a flop"
@@ -286,7 +392,9 @@ dict for {key label} $end_classes {
 set direct_pins [dict create]
 set other_pins [dict create]
 set mixes [dict create]
-foreach inst $hold_cells {
+set scan_cells {}
+foreach cell $hold_cells {
+    lassign $cell inst stage change
     set ends {}
     foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -303,23 +411,30 @@ foreach inst $hold_cells {
         set key [lindex $classes 0]
     }
     incr hold_count($key)
-    set hold_area($key) [expr {$hold_area($key) + [area [$inst getMaster]]}]
+    set hold_area($key) [expr {$hold_area($key) + $change}]
     if {[llength $ends] > 0 && [lsearch -exact -index 3 $ends 0] < 0} {
         incr hold_logic($key)
     }
+    set scan_pins {}
     foreach end $ends {
-        lassign $end class pin cell_pin through_logic
+        lassign $end class pin cell_pin through_logic iterm
         if {!$through_logic} {
-            dict set end_pins($class) $pin 1
+            dict set end_pins($class) $pin $iterm
             dict set direct_pins $pin 1
+            if {$class eq "scan_in"} {
+                lappend scan_pins $pin
+            }
         }
         if {$class eq "other"} {
             dict incr other_pins $cell_pin
         }
     }
+    if {$key eq "scan_in"} {
+        lappend scan_cells [list $change $scan_pins]
+    }
 }
 
-# Count the macro inputs and those behind a hold buffer
+# Count the macro inputs and those behind a hold cell
 set macro_inputs 0
 set macro_held 0
 foreach inst [$after getInsts] {
@@ -339,23 +454,23 @@ foreach inst [$after getInsts] {
 }
 
 # Print the hold classes
-# Each buffer counts once. One whose chain ends on pins of several classes is
-# counted as more than one class. Past logic counts the buffers that reach
+# Each cell counts once. One whose chain ends on pins of several classes is
+# counted as more than one class. Past logic counts the cells that reach
 # their end pins only through a logic gate, and end pins are those reached
 # through buffers alone.
 puts ""
-puts "added_cells: [llength $hold_cells] hold buffers by the pins their chains end on"
-puts [format "%-40s %8s %11s %11s %9s" "end pin class" buffers "area um2" "past logic" "end pins"]
+puts "added_cells: [llength $hold_cells] hold cells by the pins their chains end on"
+puts [format "%-40s %8s %11s %11s %9s" "end pin class" cells "area um2" "past logic" "end pins"]
 set total_area 0.0
 dict for {key label} $end_classes {
     puts [format "%-40s %8d %11.2f %11d %9d" $label $hold_count($key) $hold_area($key) \
         $hold_logic($key) [dict size $end_pins($key)]]
     set total_area [expr {$total_area + $hold_area($key)}]
 }
-puts [format "%-40s %8d %11.2f" "all hold buffers" [llength $hold_cells] $total_area]
-puts "added_cells: $macro_held of $macro_inputs macro data, address and enable inputs have a hold buffer chain on them"
+puts [format "%-40s %8d %11.2f" "all hold cells" [llength $hold_cells] $total_area]
+puts "added_cells: $macro_held of $macro_inputs macro data, address and enable inputs have a hold cell chain on them"
 if {[dict size $mixes] > 0} {
-    puts "added_cells: buffers of more than one class:"
+    puts "added_cells: cells of more than one class:"
     foreach {classes number} [lsort -stride 2 -index 1 -integer -decreasing $mixes] {
         puts [format "  %-38s %8d" $classes $number]
     }
@@ -366,3 +481,108 @@ if {[dict size $other_pins] > 0} {
         puts [format "  %-38s %8d" $pin $number]
     }
 }
+
+# Find the driver of a pin past its buffers
+proc source_of {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 100} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list port [$bterm getName]]
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return {none undriven}
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            return [list pin $driver]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return {none "no driver"}
+}
+
+# Class the scan link that ends on a scan-in pin
+# The two flops of a link share a leaf when their CLK pins are on one net.
+proc link_kind {iterm} {
+    lassign [source_of $iterm] kind source
+    if {$kind eq "port"} {
+        return [expr {[regexp {^scan_in\[[0-9]+\]$} $source] ? "port" : "other"}]
+    }
+    if {$kind ne "pin"} {
+        return other
+    }
+    set clock [[$iterm getInst] findITerm CLK]
+    set source_clock [[$source getInst] findITerm CLK]
+    if {$clock eq "NULL" || $source_clock eq "NULL" || [$source_clock getNet] eq "NULL"} {
+        return other
+    }
+    return [expr {[$clock getNet] eq [$source_clock getNet] ? "same_leaf" : "cross_leaf"}]
+}
+
+set link_kinds {
+    same_leaf  "flops on one clock leaf net"
+    cross_leaf "flops on different clock leaf nets"
+    port       "fed from a scan_in port"
+    other      "other driver"
+}
+dict for {key label} $link_kinds {
+    set link_all($key) 0
+    set link_pins($key) 0
+    set link_cells($key) 0
+    set link_area($key) 0.0
+}
+foreach inst [$after getInsts] {
+    set iterm [$inst findITerm SI]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [end_class $iterm] eq "scan_in"} {
+        incr link_all([link_kind $iterm])
+    }
+}
+set pin_kinds [dict create]
+set other_links {}
+dict for {pin iterm} $end_pins(scan_in) {
+    set kind [link_kind $iterm]
+    dict set pin_kinds $pin $kind
+    incr link_pins($kind)
+    if {$kind eq "other"} {
+        lappend other_links "$pin from [lindex [source_of $iterm] 1]"
+    }
+}
+set straddling 0
+foreach cell $scan_cells {
+    lassign $cell change pins
+    set kinds [lsort -unique [lmap pin $pins {dict get $pin_kinds $pin}]]
+    if {[llength $kinds] != 1} {
+        incr straddling
+        continue
+    }
+    incr link_cells($kinds)
+    set link_area($kinds) [expr {$link_area($kinds) + $change}]
+}
+
+# Print the scan links
+# Held pins are the scan-in pins reached from a hold cell through buffers
+# alone, out of all the scan-in pins of that kind. Cells are those whose
+# chains end on scan-in pins only.
+puts ""
+puts "added_cells: scan-in pins behind hold cells by scan link"
+puts [format "%-40s %8s %8s %8s %11s" link "all pins" held cells "area um2"]
+dict for {key label} $link_kinds {
+    puts [format "%-40s %8d %8d %8d %11.2f" $label $link_all($key) $link_pins($key) $link_cells($key) $link_area($key)]
+}
+if {$straddling > 0} {
+    puts "added_cells: $straddling scan-in hold cells end on links of more than one kind"
+}
+if {[llength $other_links] > 0} {
+    puts "added_cells: scan-in pins with another driver:"
+    foreach link [lsort $other_links] {
+        puts "  $link"
+    }
+}
+
+# Print the total
+puts ""
+puts [format "added_cells: hold cells %d, area %.2f um2" [llength $hold_cells] \
+    [expr {$cause_area(hold) + $cause_area(hold_kept)}]]

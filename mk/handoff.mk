@@ -97,7 +97,7 @@ $(HANDOFF_DIR)/chinle_ptw.pins: $(BUILD)/stamps/handoff_pins.sha256 $(BUILD)/sta
 # Copy the abstract and the timing views into the committed folder
 # signoff's rebuilt check holds the copies to the next build, so they are
 # renewed with every run of record.
-COMMITTED_VIEWS := chinle_ptw.lef $(HANDOFF_CORNERS:%=chinle_ptw_%.lib)
+COMMITTED_VIEWS := chinle_ptw.lef $(HANDOFF_CORNERS:%=chinle_ptw_%.lib) chinle_ptw.pins
 
 update_views: $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS))
 	@mkdir -p views

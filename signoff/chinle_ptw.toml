@@ -123,3 +123,7 @@ built = "build/handoff/chinle_ptw_tt.lib"
 [[rebuilt]]
 committed = "views/chinle_ptw_ff.lib"
 built = "build/handoff/chinle_ptw_ff.lib"
+
+[[rebuilt]]
+committed = "views/chinle_ptw.pins"
+built = "build/handoff/chinle_ptw.pins"

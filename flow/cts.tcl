@@ -555,6 +555,7 @@ dict for {group choice} $best {
 # The chains were stitched by clock gate before the tree, and the gates that
 # were split above have copies on either side of many links.
 source [file dirname [info script]]/scan_restitch.tcl
+restitch_chains
 estimate_parasitics -placement
 
 # Time the built tree

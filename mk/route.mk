@@ -10,8 +10,13 @@ $(eval $(call content_stamp,pnr_eco,flow/load.tcl flow/reports.tcl flow/hold.tcl
 $(eval $(call content_stamp,pnr_final,flow/load.tcl flow/reports.tcl flow/hold.tcl flow/scan_order.tcl flow/final.tcl $(SDC_FILE)))
 $(eval $(call content_stamp,pnr_gds,scripts/stream_gds.py))
 
+# The chains are stitched again after the tree, so the stage holds them to
+# the scan targets before it counts as done.
 $(PNR_DIR)/4_cts.odb: $(BUILD)/stamps/pnr_cts.sha256 $(PNR_DIR)/3_place.odb
 	$(call run_openroad,flow/cts.tcl,4_cts)
+	@$(PNR_ENV) CHECK_DB=$@ $(OPENROAD) scripts/check_floorplan.tcl > $(PNR_DIR)/logs/4_cts_scan.log 2>&1 || { \
+		grep FAIL $(PNR_DIR)/logs/4_cts_scan.log; rm -f $@; echo "pnr: the restitched chains fail the scan targets"; exit 1; }
+	@grep -E '^PASS (chain|scan)' $(PNR_DIR)/logs/4_cts_scan.log | tail -3
 
 $(PNR_DIR)/5_1_grt.odb: $(BUILD)/stamps/pnr_global_route.sha256 $(PNR_DIR)/4_cts.odb
 	$(call run_openroad,flow/global_route.tcl,5_1_grt)

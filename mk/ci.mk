@@ -3,15 +3,25 @@
 CI_DIR := $(BUILD)/ci
 CI_JOBS ?= 8
 
-.PHONY: ci ci-signoff ci-flow ci-early
+.PHONY: ci ci-signoff ci-formal ci-flow ci-early
 
-ci: ci-signoff ci-flow ci-early
+ci: ci-signoff ci-formal ci-flow ci-early
 	@echo "ci: every step passed"
 
 # Check the lock, the design files, the bench, coverage and the mutants
 ci-signoff:
 	@echo "ci: signoff lock, design, bench, coverage, mutants"
 	signoff run signoff/chinle_ptw.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/signoff
+
+# Run the formal proofs and the protocol models
+# Two jobs let the long tag_pairs proof (one thread) run beside the models
+# (four threads). The prove tasks have no bound of their own, so the step is
+# cut off after CI_FORMAL_SECONDS, and a cut-off run fails.
+CI_FORMAL_SECONDS ?= 1800
+
+ci-formal:
+	@echo "ci: formal proofs and protocol models (limit $(CI_FORMAL_SECONDS) s)"
+	timeout $(CI_FORMAL_SECONDS) $(MAKE) -j 2 cfg_request_rule tag_pairs model
 
 # Run the flow through global placement and hold it to the floorplan
 ci-flow: $(PLATFORM)/.done

@@ -29,10 +29,12 @@ $(MODEL_DIR)/%: model/%.m
 # Run one model and record pass or fail
 # The result file is written even on failure, so both models always run and
 # the model target fails afterwards. A run cut off by the time limit fails.
+# The limit stays in the caller's process group, so that a time-out or an
+# interrupt of the calling make also stops the verifier.
 $(MODEL_DIR)/%.result: $(MODEL_DIR)/% model-always
 	@echo "model: $*: running (limit $(MODEL_SECONDS) s)"
 	@start=$$(date +%s); \
-	timeout $(MODEL_SECONDS) $< > $(MODEL_DIR)/$*.log 2>&1; code=$$?; \
+	timeout --foreground $(MODEL_SECONDS) $< > $(MODEL_DIR)/$*.log 2>&1; code=$$?; \
 	end=$$(date +%s); \
 	grep -E 'states, .* rules fired' $(MODEL_DIR)/$*.log | tail -1; \
 	echo "model: $*: exit $$code after $$((end - start)) s"; \

@@ -136,9 +136,15 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff` on the lock, design, bench, coverage and mutant checks, the flow
-through global placement with the memory-release and floorplan checks, and
-`signoff run --early` on the placed database. Other targets:
+It runs `signoff` on the lock, design, bench, coverage and mutant checks,
+the two formal proofs (`make cfg_request_rule` and `make tag_pairs`) and both
+Murphi models (`make model`), the flow through global placement with the
+memory-release and floorplan checks, and `signoff run --early` on the placed
+database. The proofs and models run as two jobs under a 30 minute limit, and
+a proof or model that fails, ends undecided or is cut off fails CI. `.ci/run` installs rsync,
+xvfb, rumur and gcc from Debian's packages where they are missing.
+SymbiYosys and yices are not Debian packages, so CI takes them from the
+machine's Yosys installation and stops when one is missing. Other targets:
 
 | target | result |
 |---|---|
@@ -155,7 +161,7 @@ through global placement with the memory-release and floorplan checks, and
 | `make cfg_request_rule` | the formal proof of the register port's request rule |
 | `make tag_pairs` | the formal proof that the registered tag comparison of the walk slots equals the comparison of the stored tags |
 | `make signoff` | every stage to GDS and the hand-off views, then `signoff` and the project's own checks (`SIGNOFF_FLAGS=--record` records the figures) |
-| `make model` | both Murphi models (outside CI, about two minutes) |
+| `make model` | both Murphi models (about two minutes) |
 | `make checks` | scan flush through every chain, the four-state reset check in Icarus, the Vt mix, and clock skew and insertion delay |
 | `make power_sources` | the bump feed points for IR analysis, `signoff/chinle_ptw.sources.toml` |
 | `make picture PICTURE_STAGE=6_final` | the layout picture of a stage's database |

@@ -43,27 +43,34 @@ proc repair_hold {stage args} {
     repair_timing -hold {*}$args
     set_dont_use $hold_cells
 
-    # Keep the hold cells on single loads
-    # The repair's setup check misjudges a hold cell on a shared net, where the
-    # weak output is slow at SS (168 ps for an HB4xp67 on a 7 fF net), so such
-    # cells become BUFx2 of the same threshold voltage and the repair runs again.
+    # Keep the hold cells off shared nets and tight paths
+    # The repair's setup check misjudges the hold cells, whose weak output is
+    # slow at SS: 128 ps for an HB4xp67 behind the axi_arready buffer, 168 ps
+    # on a 7 fF net. A new hold cell on a shared net, or with under 25 ps of
+    # functional setup slack, becomes a BUFx2 of the same threshold voltage,
+    # and the repair runs again with the hold cells barred.
     set db [ord::get_db]
     set swapped 0
+    set_case_analysis 0 [get_ports scan_en]
     foreach inst [[ord::get_db_block] getInsts] {
         set master [[$inst getMaster] getName]
-        if {![regexp {^HB[0-9]xp67_ASAP7_75t_(L|R|SL)$} $master -> vt]} {
+        if {[dict exists $before [$inst getName]] || ![regexp {^HB[0-9]xp67_ASAP7_75t_(L|R|SL)$} $master -> vt]} {
             continue
         }
-        set net [[$inst findITerm Y] getNet]
-        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
+        set output [$inst findITerm Y]
+        set net [$output getNet]
+        set slack [get_property [timer_pin $output] slack_max]
+        if {($net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 2)
+            || ([string is double -strict $slack] && $slack < 25)} {
             $inst swapMaster [$db findMaster BUFx2_ASAP7_75t_$vt]
             incr swapped
         }
     }
+    unset_case_analysis [get_ports scan_en]
     if {$swapped > 0} {
         repair_timing -hold {*}$args
     }
-    puts "hold: $stage, $swapped hold cells on shared nets made BUFx2, [mark_hold_cells $before $stage] cells added"
+    puts "hold: $stage, $swapped hold cells made BUFx2, [mark_hold_cells $before $stage] cells added"
 }
 
 # Class the scan links

@@ -44,7 +44,7 @@ foreach port [get_ports {axi_rdata* axi_rid* axi_rresp* axi_rlast}] {
             if {[regexp {^(BUF|HB)} $master]} {
                 lappend nets [[$inst findITerm Y] getNet]
             } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
-                dict set group [$inst getName] [[$port name]]
+                dict set group [$inst getName] [get_full_name $port]
             }
         }
     }

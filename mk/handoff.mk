@@ -13,8 +13,9 @@ HANDOFF_MODES := func shift
 HANDOFF_OPENROAD := openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
 
 HANDOFF_SPEF := $(if $(filter extracted,$(HANDOFF_PARASITICS)),$(HANDOFF_DIR)/chinle_ptw.spef)
+HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),chinle_ptw_$(corner)_early.lib chinle_ptw_$(corner)_late.lib)
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/, chinle_ptw.gds chinle_ptw.lef chinle_ptw.v \
-	$(HANDOFF_CORNERS:%=chinle_ptw_%.lib) $(HANDOFF_MODES:%=chinle_ptw_%.sdc) chinle_ptw.pins) \
+	$(HANDOFF_LIBERTY) $(HANDOFF_MODES:%=chinle_ptw_%.sdc) chinle_ptw.pins) \
 	$(HANDOFF_SPEF)
 
 .PHONY: handoff update_views check_views
@@ -76,12 +77,12 @@ $(HANDOFF_DIR)/chinle_ptw.spef: $(BUILD)/stamps/handoff_spef.sha256 $(BUILD)/sta
 		$(PLATFORM)/.done
 	$(call handoff_openroad,spef,OUTPUT=$@,scripts/handoff_spef.tcl)
 
-# Write the Liberty view of one corner
+# Write the early and late Liberty views of one corner
 # Each corner has a session of its own, because with several corners loaded
 # every view gets the slow corner's clock-to-output.
-$(HANDOFF_DIR)/chinle_ptw_%.lib: $(BUILD)/stamps/handoff_timing.sha256 $(BUILD)/stamps/handoff_db.sha256 \
-		$(BUILD)/stamps/handoff_run.txt $(PLATFORM)/.done $(HANDOFF_SPEF)
-	$(call handoff_openroad,liberty_$*,VIEW=liberty CORNER=$* MODE=func OUTPUT=$@ \
+$(HANDOFF_DIR)/chinle_ptw_%_early.lib $(HANDOFF_DIR)/chinle_ptw_%_late.lib: $(BUILD)/stamps/handoff_timing.sha256 \
+		$(BUILD)/stamps/handoff_db.sha256 $(BUILD)/stamps/handoff_run.txt $(PLATFORM)/.done $(HANDOFF_SPEF)
+	$(call handoff_openroad,liberty_$*,VIEW=liberty CORNER=$* MODE=func OUTPUT=$(HANDOFF_DIR)/chinle_ptw_$* \
 		PARASITICS=$(HANDOFF_PARASITICS) SPEF_FILE=$(HANDOFF_SPEF),scripts/handoff_timing.tcl)
 
 # Write the resolved constraints of one mode
@@ -97,7 +98,7 @@ $(HANDOFF_DIR)/chinle_ptw.pins: $(BUILD)/stamps/handoff_pins.sha256 $(BUILD)/sta
 # Copy the abstract and the timing views into the committed folder
 # signoff's rebuilt check holds the copies to the next build, so they are
 # renewed with every run of record.
-COMMITTED_VIEWS := chinle_ptw.lef $(HANDOFF_CORNERS:%=chinle_ptw_%.lib) chinle_ptw.pins
+COMMITTED_VIEWS := chinle_ptw.lef $(HANDOFF_LIBERTY) chinle_ptw.pins
 
 update_views: $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS))
 	@mkdir -p views
@@ -110,7 +111,13 @@ update_views: $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS))
 VIEWS_DIR ?= $(HANDOFF_DIR)
 VIEWS_CHECK_DIR := $(HANDOFF_WORK)/check_views
 
-check_views: $(PLATFORM)/.done
+# Time the block's own ports at one corner, for the views to be held to
+$(VIEWS_CHECK_DIR)/block_%.txt: $(BUILD)/stamps/handoff_timing.sha256 $(BUILD)/stamps/handoff_db.sha256 \
+		$(PLATFORM)/.done $(HANDOFF_SPEF)
+	$(call handoff_openroad,block_$*,VIEW=ports CORNER=$* MODE=func OUTPUT=$@ \
+		PARASITICS=$(HANDOFF_PARASITICS) SPEF_FILE=$(HANDOFF_SPEF),scripts/handoff_timing.tcl)
+
+check_views: $(PLATFORM)/.done $(HANDOFF_CORNERS:%=$(VIEWS_CHECK_DIR)/block_%.txt)
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	@echo "check_views: $(VIEWS_DIR), log in $(VIEWS_CHECK_DIR)/check_views.log"
 	@VIEWS_DIR=$(VIEWS_DIR) PLATFORM=$(PLATFORM) CHECK_DIR=$(VIEWS_CHECK_DIR) \

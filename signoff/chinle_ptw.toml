@@ -113,16 +113,28 @@ committed = "views/chinle_ptw.lef"
 built = "build/handoff/chinle_ptw.lef"
 
 [[rebuilt]]
-committed = "views/chinle_ptw_ss.lib"
-built = "build/handoff/chinle_ptw_ss.lib"
+committed = "views/chinle_ptw_ss_early.lib"
+built = "build/handoff/chinle_ptw_ss_early.lib"
 
 [[rebuilt]]
-committed = "views/chinle_ptw_tt.lib"
-built = "build/handoff/chinle_ptw_tt.lib"
+committed = "views/chinle_ptw_ss_late.lib"
+built = "build/handoff/chinle_ptw_ss_late.lib"
 
 [[rebuilt]]
-committed = "views/chinle_ptw_ff.lib"
-built = "build/handoff/chinle_ptw_ff.lib"
+committed = "views/chinle_ptw_tt_early.lib"
+built = "build/handoff/chinle_ptw_tt_early.lib"
+
+[[rebuilt]]
+committed = "views/chinle_ptw_tt_late.lib"
+built = "build/handoff/chinle_ptw_tt_late.lib"
+
+[[rebuilt]]
+committed = "views/chinle_ptw_ff_early.lib"
+built = "build/handoff/chinle_ptw_ff_early.lib"
+
+[[rebuilt]]
+committed = "views/chinle_ptw_ff_late.lib"
+built = "build/handoff/chinle_ptw_ff_late.lib"
 
 [[rebuilt]]
 committed = "views/chinle_ptw.pins"

@@ -131,7 +131,7 @@ proc cause_of {inst} {
         {^(wire|max_length|load_slew|fanout|max_cap)[0-9]+$} {
             return [expr {[on_clock_net $inst] ? "clock_repair" : "design_repair"}]
         }
-        {^(rebuffer|split)[0-9]+$} {return setup_buffer}
+        {^(rebuffer|split)[0-9]*$} {return setup_buffer}
         {^clone[0-9]+$} {return setup_clone}
         {^FILLER_[0-9]+_[0-9]+$} {
             if {[regexp {^(FILLER|DECAP)} $master]} {

@@ -579,7 +579,7 @@ unset_case_analysis [get_ports scan_en]
 # wire and the link is short.
 set scan_links [scan_links]
 report_scan_links cts $scan_links
-repair_scan_hold cts {same_leaf 5 cross_leaf 15 long_wire 20} $scan_links
+repair_scan_hold cts {same_leaf 5 cross_leaf 8 long_wire 15} $scan_links
 estimate_parasitics -placement
 repair_hold_except_scan cts $scan_links -hold_margin 10
 

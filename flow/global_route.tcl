@@ -36,7 +36,7 @@ repair_timing -setup -setup_margin 40 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 set scan_links [scan_links]
 report_scan_links 5_1_grt $scan_links
-repair_scan_hold grt {same_leaf 4 cross_leaf 12 long_wire 15} $scan_links
+repair_scan_hold grt {same_leaf 4 cross_leaf 6 long_wire 10} $scan_links
 repair_hold_except_scan grt $scan_links -hold_margin 15
 
 # Reroute the moved cells

@@ -49,6 +49,8 @@ check_floorplan: $(CHECK_DB)
 PICTURE ?= runs/images/place.png
 PICTURE_STAGE ?= 3_place
 .PHONY: picture
+# The DEF has a name of its own, so that a picture of the final stage leaves
+# the final DEF, and with it the GDS, as they are.
 picture: $(PNR_DIR)/$(PICTURE_STAGE).odb
-	echo "read_db $<; write_def $(PNR_DIR)/$(PICTURE_STAGE).def" | $(OPENROAD) > /dev/null
-	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(PLATFORM) $(PNR_DIR)/$(PICTURE_STAGE).def $(PICTURE)
+	echo "read_db $<; write_def $(PNR_DIR)/$(PICTURE_STAGE)_picture.def" | $(OPENROAD) > /dev/null
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(PLATFORM) $(PNR_DIR)/$(PICTURE_STAGE)_picture.def $(PICTURE)

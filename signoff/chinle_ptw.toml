@@ -53,7 +53,7 @@ model = ["tb/models/fakeram7_256x34.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched into chains after global placement"
+reason = "scan flops are swapped in and stitched into chains by clock gate after global placement, and the chains are stitched again by clock leaf once the clock tree is built"
 
 # fixed AXI read fields and reserved response bits
 [[allow]]

@@ -4,7 +4,8 @@ Chinle-PTW design review
 Readers who had only the requirements and the plan worked concrete cases
 through the plan and reported each fault that they could demonstrate with
 a failing case. The plan was then fixed, and the revised plan went through
-the same kind of review, which added rows R2-1 to R2-6. Entries marked
+the same kind of review, which added rows R2-1 to R2-6, and the plan for
+release 1.2 added rows R3-1 to R3-5. Entries marked
 planned name a test or run that does not exist yet.
 
 .. list-table::
@@ -271,6 +272,68 @@ planned name a test or run that does not exist yet.
        hit at the other level with exact edges and no read (passes). A
        copy of the RTL whose tag compare includes the level fails this
        run.
+   * - R3-1
+     - minor
+     - The AXI read inputs reach their capture registers (``beat_data``,
+       ``beat_id``, ``beat_resp``, ``beat_last`` and the fill line) with a
+       least delay of 0 ps from the mean clock arrival, and those registers
+       are clocked about 40 ps later at FF, so each input needs a chain of
+       hold cells. Clocking the group early shortens the chains but takes
+       the same amount of hold from the 3,474 end points that the group
+       launches to, among them the first-beat buffers and the install data.
+     - Not adopted. The trial on run 11's tree counted 771 hold cells for
+       both sides at no offset, 714 at 10 ps, 715 at 20 ps, 931 at 30 ps
+       and 1,428 at 40 ps, so an early group would save at most 57 cells
+       for an offset target, a trim exemption and a timing exception of
+       its own.
+     - ``scripts/early_clock_trial.tcl`` on run 11's clock tree database,
+       with the hold cells of the stage taken out
+       (``runs/011_hold_cells.rst``).
+   * - R3-2
+     - serious
+     - A register group clocked early on purpose fails the clock tree
+       check's skew limit and sign-off's window for registers on port
+       paths, and the leaf trim pulls it back toward the mean, unless it
+       has its own offset target, is left out of the trim and is listed
+       under ``[[timing.offset]]``.
+     - The fill capture registers stay on the mean (R3-1), so the macros
+       remain the one early group. They have their own offset target in
+       ``scripts/check_clock_tree.tcl``, the trim reaches registers only,
+       and no macro pin is on a port path.
+     - ``make check_clock_tree`` and sign-off's clocks check on run 12
+       (passes).
+   * - R3-3
+     - minor
+     - A hold margin narrowed at global route looks cheap there, but the
+       links it leaves short show up only after extraction, where each
+       miss costs an ECO round.
+     - Margins by scan link class, judged on two routed and extracted runs
+       with the ECO's cells counted: run 11 with 15 and 12 ps across
+       leaves, run 12 with 8 and 6 ps.
+     - ``make added_cells`` and the scan link reports of each stage on
+       runs 11 and 12 (``runs/011_hold_cells.rst``).
+   * - R3-4
+     - serious
+     - An output has one clock-to-output arc, used for setup and for hold,
+       so one view per corner cannot bound both. Release 1.1's views also
+       left out the block's derates and counted the budgets from the
+       middle of the tree, and read up to 96.6 ps more setup slack and
+       76.2 ps more hold slack than the block at SS.
+     - An early and a late view for each corner, with the block's derates
+       and the clock reference of the budgets in each view's head
+       (*Chinle-PTW integration*, Timing views).
+     - ``make check_views``, which fails where a port reads more than 1 ps
+       more slack through the views than in the block: it fails on release
+       1.1's views (48 problems) and passes on run 12's.
+   * - R3-5
+     - minor
+     - The locked limits hold the least input delay of every AXI input at
+       0 ps from the mean clock arrival, so the chip gives these inputs no
+       hold time, and the block must repair hold at each of them itself.
+     - Hold cells behind each AXI read input inside the block, sized by
+       the flow at every stage (*Chinle-PTW specification*, Hold repair).
+     - Sign-off's sdc check of the input delays and its hold timing at
+       SS, TT and FF on run 12 (passes).
    * - M-1
      - minor
      - Found by the message model. After a walk reset alone the in-flight

@@ -628,7 +628,9 @@ Scan and clock gating
 
 Every flop is a scan flop (SDFH, QN output only, so each chain inverts
 at every stage). An odb script swaps them in and stitches them after
-global placement into eight chains, each on one clock.
+global placement into eight chains, each on one clock. Once the clock
+tree is built, each chain is stitched again with the same flops, so that
+the flops of one clock leaf follow each other (Hold repair below).
 
 .. list-table::
    :header-rows: 1
@@ -948,6 +950,66 @@ The wake keeps its budget only because the AXI pins, the R register, the
 first-beat buffers and the fill decoder are placed together in the north
 of the centre region. The E3 to E4 path is the one place where the whole
 512-bit line crosses into the centre region.
+
+
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired at the clock tree stage, at global route and in the ECO
+rounds, each time with SS and FF loaded. The kit's hold cells
+(HB1xp67 to HB4xp67) are freed for hold repair alone. At FF an HB4xp67
+gives 48.7 ps for 0.102 um2 and a BUFx2 17.6 ps for 0.073 um2 (RVT,
+1.44 fF, 20 ps input slew), so a hold cell gives about twice the delay per
+area. Its output is weak, though, and at SS it took up to 168 ps where
+the repair had counted far less. A new hold cell on a shared net, or on a
+path with under 25 ps of functional setup slack at SS, is therefore made
+a BUFx2 of the same threshold voltage, and the repair runs again with the
+hold cells barred.
+
+A scan link is the wire from one flop's QN to the next flop's SI. Its
+hold slack is the clock-to-output less the hold time and the skew
+between the two flops, so it depends on whether the two flops share a
+clock leaf. The chains are stitched again after the tree to walk each
+leaf whole, and each link gets hold cells sized to its shortfall against
+the margin of its class. Every other end point keeps the margins of the
+earlier runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - end point
+     - clock tree (ps)
+     - global route (ps)
+     - ECO, extracted (ps)
+   * - scan link, both flops on one leaf
+     - 5
+     - 4
+     - 3
+   * - scan link across two leaves
+     - 8
+     - 6
+     - 3
+   * - scan link over 40 um long
+     - 15
+     - 10
+     - 3
+   * - every other end point
+     - 10
+     - 15
+     - 10
+
+Links within one leaf never had less than 10.0 ps of hold slack in run
+11, at the tree stage, at global route or after extraction, so their
+margin takes no cell. Links across leaves change with the skew between
+their leaves. Run 11 repaired them to 15 ps at the tree and 12 ps at
+global route, and after extraction only 4 of its 757 such links had less
+than 5 ps, so the margins were narrowed. The ECO rounds repair whatever
+extraction leaves below 3 ps, which covers the difference between the
+flow's extraction and sign-off's. The other end points keep the margins
+of the earlier runs. Most of their hold cells sit behind the AXI read
+inputs, whose least delay of 0 ps counts from the mean clock arrival
+while their capture registers are clocked about 40 ps later at FF, so
+each such input needs two or three HB4xp67 whatever the margin.
 
 Verification
 ------------

@@ -131,3 +131,25 @@ only from routed runs.
      - 57,516
      - 7,258.4
      - 009_clock_tree.rst
+   * - 11
+     - 460c1cc
+     - routed with the scan chains stitched again by leaf, hold cells and scan link margins of 15 and 12 ps across leaves, ECO in two rounds, not signed off (646 hold cells on scan inputs)
+     - +5.7 (flow extraction)
+     - 0
+     - +4.6 at FF (flow extraction)
+     - 0
+     - 0
+     - not counted
+     - not counted
+     - 011_hold_cells.rst
+   * - 12
+     - 364f8b9 from the clock tree stage, 0fd5c5f and later after it
+     - make signoff from a clean checkout with scan link margins of 8 and 6 ps across leaves, ECO in two rounds, SIGNOFF PASS
+     - +5.4 (extracted)
+     - 0
+     - +3.3 at FF (extracted)
+     - 0
+     - 0
+     - 53,514
+     - 6,988.8
+     - 011_hold_cells.rst

@@ -82,7 +82,7 @@ inputs = {
     "gds": f"{build}/handoff/chinle_ptw.gds",
     "odb": f"{build}/pnr/6_final.odb",
     "def": f"{build}/pnr/6_final.def",
-    "chains": f"{build}/pnr/reports/scan_chains.txt",
+    "chains": f"{build}/pnr/reports/scan_restitch.txt",
     "flush": f"{build}/checks/scan_flush.log",
     "report": f"{signoff_dir}/report.json",
     "instances": f"{signoff_dir}/power/instances.tsv",
@@ -493,7 +493,7 @@ report("IR drop " + ", ".join(f"{net} {worst[net][0] * 1000:.2f} mV" for net in 
 chain_clocks = {}
 chain_flops = {}
 for number, line in enumerate(lines_of(inputs["chains"]), 1):
-    match = re.fullmatch(r"(\d+) (\d+) (\S+) (\S+)", line)
+    match = re.fullmatch(r"(\d+) (\d+) (\S+) (\S+) (\S+)", line)
     if not match:
         fail(f"{inputs['chains']}:{number}: unparsed line: {line}")
     chain = int(match.group(1))

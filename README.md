@@ -9,9 +9,9 @@ It is one flat block, `chinle_ptw`, on ASAP7 at 800 MHz, with about 50,000
 standard cells and ten SRAM macros (eight fakeram_256x128 data slices and
 two fakeram7_256x34 tag macros).
 
-![Routed layout, cells coloured by unit](runs/images/final_run10.png)
+![Routed layout, cells coloured by unit](runs/images/final_run12.png)
 
-The picture is the routed layout of run 10 without fill: the walk slots in
+The picture is the routed layout of run 12 without fill: the walk slots in
 blue, the fill path in brown with its decoder in red, the read unit in
 olive, the lookup unit in pink (its line registers in the macro
 channels), the lookup decoder in purple, the registers in black, the
@@ -19,42 +19,43 @@ register-port bridge in green and the clock tree in orange. The L2 port is
 on the north edge, the TLB port on the south edge, and the register port,
 clocks and scan on the west edge.
 
-The block is signed off. Run 10 was built by `make signoff
+The block is signed off. Run 12 was built by `make signoff
 SIGNOFF_FLAGS=--record` from a clean checkout placed so that `signoff
 lock` compares the lock, and gave SIGNOFF PASS with every project check
 passing: memory release, floorplan and scan targets, scan flush,
 four-state reset, Vt mix, clock tree and the hand-off views
-(`runs/009_clock_tree.rst`). `signoff/pending` is empty.
+(`runs/011_hold_cells.rst`). `signoff/pending` is empty.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_walk period, setup | 1.25 ns, slack at least 0 | +5.3 ps at SS, extracted | run 10 |
-| hold | slack at least 0 | +7.5 ps at FF, +18.1 ps at TT, +33.0 ps at SS | run 10 |
-| cells | about 50,000 | 51,257 synthesized, 57,516 placed and routed | run 10 |
-| SLVT share | at most 35% | 4.60% | run 10 |
-| starting utilization | 50% | 50.35% in the frozen outline | run 10 |
-| die outline | 331.344 um x 113.130 um, 37,484.9 um2 | as the limit | run 10 |
-| macro area | 11,980 to 11,995 um2 | 11,986.0 um2 | run 10 |
-| router markers | 0 | 0 | run 10 |
-| static IR drop, bump fed | at most 2% | 1.47% on VDD, 1.55% on VSS (10.9 mV) | run 10 |
-| power, workload | | 47.4 mW | run 10 |
-| clk_walk register skew, SS and FF | at most 125 ps | 77.9 ps, 58.5 ps | run 10 |
-| clk_walk insertion delay | at most 600 ps (SS), 400 ps (FF) | 529.1 ps, 336.5 ps | run 10 |
-| macro clock offset, SS and FF | 60 ps +- 20, 38 ps +- 20 | 53.4 to 76.7 ps, 31.1 to 54.0 ps | run 10 |
-| DRC and LVS | clean | clean | run 10 |
-| coverage | 90% of lines and branches | 100% and 100% | run 10 |
-| mutants | 85% and 70% caught | 29 of 30, 20 of 20 | run 10 |
+| clk_walk period, setup | 1.25 ns, slack at least 0 | +5.4 ps at SS, extracted | run 12 |
+| hold | slack at least 0 | +3.3 ps at FF, +8.0 ps at TT, +12.6 ps at SS | run 12 |
+| hold cells | at most 1,500 and 150 um2, at most 500 on scan inputs | 1,240, 110.9 um2, 388 on scan inputs | run 12 |
+| cells | about 50,000 | 51,257 synthesized, 53,514 placed and routed | run 12 |
+| SLVT share | at most 35% | 4.97% | run 12 |
+| starting utilization | 50% | 50.35% in the frozen outline | run 12 |
+| die outline | 331.344 um x 113.130 um, 37,484.9 um2 | as the limit | run 12 |
+| macro area | 11,980 to 11,995 um2 | 11,986.0 um2 | run 12 |
+| router markers | 0 | 0 | run 12 |
+| static IR drop, bump fed | at most 2% | 1.47% on VDD, 1.55% on VSS (10.9 mV) | run 12 |
+| power, workload | | 47.4 mW, of which 1.36 mW leakage | run 12 |
+| clk_walk register skew, SS and FF | at most 125 ps | 75.8 ps, 57.3 ps | run 12 |
+| clk_walk insertion delay | at most 600 ps (SS), 400 ps (FF) | 531.8 ps, 337.5 ps | run 12 |
+| macro clock offset, SS and FF | 60 ps +- 20, 38 ps +- 20 | 54.8 to 72.8 ps, 32.9 to 50.8 ps | run 12 |
+| DRC and LVS | clean | clean | run 12 |
+| coverage | 90% of lines and branches | 100% and 100% | run 12 |
+| mutants | 85% and 70% caught | 29 of 30, 20 of 20 | run 12 |
 | hit latency | at most 5 cycles | 5 | bench, workload run |
 | fill wake | at most 1 cycle | 1 | bench, workload run |
 | lookups per cycle | at least 0.95 | 1.000 | bench, workload run |
 | fill cycles per line | at most 2.0 | 2.000 | bench, workload run |
 
-The figures come from run 10, built from commit af04371 through detailed
-routing; its ECO stage, hand-off views and sign-off ran at the commits
-up to 2e49393, which change no input of the earlier stages
-(`runs/009_clock_tree.rst`). `runs/runs.rst` has every run, and
+The figures come from run 12, built from commit 364f8b9 from the clock
+tree stage on, on the placement that the same inputs give; the commits
+after it up to the release touch no input of the flow's stages
+(`runs/011_hold_cells.rst`). `runs/runs.rst` has every run, and
 `runs/signoff.csv` the recorded sign-off figures.
 
 ## Status
@@ -78,19 +79,26 @@ comparison, which began run 8's worst setup path (`make tag_pairs`
 proves it equal to the comparison). The clock tree stage splits clock
 gates whose registers span more than 80 um, lets the builder split wires
 at 57 um, trims the extreme leaves and clocks the macros 60 ps early, so
-no clock wire is split after it. The ECO stage (`make eco`, up to three
-rounds on the routed database) repairs the last setup, hold and slew
-misses.
+no clock wire is split after it. It then stitches each scan chain again
+by clock leaf. Hold is repaired with the kit's hold cells at margins set
+by end point class (*Chinle-PTW specification*, Hold repair). The ECO
+stage (`make eco`, up to three rounds on the routed database) repairs
+the last setup, hold and slew misses.
 
-Open, with their figures and causes in `runs/009_clock_tree.rst`:
+Open, with their figures and causes in `runs/011_hold_cells.rst`:
 
-- Setup at SS is +5.3 ps. The worst paths are a slot's level select into
-  its own registers, logic depth with 6 to 14% of the delay in wires.
-- Hold repair still builds every fix from BUFx2, because the kit's stock
-  bar also covers its hold buffers. Freeing them for hold repair alone
-  halved the hold cells in a trial on run 6 that was not signed off. The
-  scan-in class (3,167 of 5,251 hold buffers) is the largest, since the
-  chains are stitched before the tree splits clock gates.
+- Setup at SS is +5.4 ps. The worst paths are a slot's level select into
+  its own registers, logic depth with 6 to 14% of the delay in wires
+  (`runs/009_clock_tree.rst`).
+- The clk_walk insertion delay is 531.8 ps at SS and 337.5 ps at FF,
+  2.7 ps and 1.0 ps over run 10's, well inside the limits. The tree is
+  built by the same steps on the same placement, and no attempt was made
+  to take the difference back.
+- Hold slack is smaller than in run 10 (+3.3 ps at FF against +7.5 ps),
+  because the hold margins now follow what each class of end point lost
+  to extraction. The ECO repairs to 3 ps on the flow's extraction.
+- Only one narrower set of scan link margins was routed, and the leaves
+  of a chain are ordered by position, not by clock arrival.
 - Mutant 25 of the sign-off draw survives: it changes the register port
   only when `cfg_req` rises while `cfg_ack` is still high, which the
   interface forbids (`make cfg_request_rule` proves the rule).
@@ -99,27 +107,51 @@ Open, with their figures and causes in `runs/009_clock_tree.rst`:
 - A held, already acknowledged register write across a walk reset is
   applied again after the reset; the interface does not say whether that
   counts as in progress, and it is not tested.
-- The integration notes' port timing tables, power split, pin and strap
-  geometry and IR figures are still run 6's, and marked so.
 
-## Release 1.1
+## Releases
 
-Release 1.1 is run 10's layout with the views in `views/` (abstract LEF
-and Liberty at SS, TT and FF, each naming its generator and run), held
-to the layout by sign-off's rebuilt check. It is signed off by `signoff`
-with SIGNOFF PASS, `--release` included, and every own check. It
-replaces release 1.0 (run 8), whose clk_walk skew was 123.2 ps at SS.
+| release | layout | commit that rebuilds it with `make signoff` |
+|---|---|---|
+| 1.0 | run 8 | none exactly: run 8 was routed at 4d05fc5 and its ECO rounds ran at later commits, the first at an earlier ECO script. Release 1.1 replaces it. |
+| 1.1 | run 10 | 5479209, which gives run 10's figures exactly (+5.3 ps setup at SS, +7.5 ps hold at FF, 57,516 cells, 47.416 mW) |
+| 1.2 | run 12 | the release commit named in `runs/011_hold_cells.rst` |
+
+## Release 1.2
+
+Release 1.2 is run 12's layout with the views in `views/`: the abstract
+LEF, an early and a late Liberty view for each of SS, TT and FF, and the
+pin order file, each naming its generator and run, held to the layout by
+sign-off's rebuilt check. It is signed off by `signoff` with SIGNOFF
+PASS, `--release` included, and every own check. It replaces release
+1.1. What changed:
+
+- Hold cells fell from 5,251 (382.8 um2, all BUFx2) to 1,240 (110.9 um2,
+  mostly HB4xp67 and HB1xp67), and standard cells from 57,516 to 53,514.
+  The scan chains are stitched again by clock leaf after the tree, scan
+  links are repaired to margins by link class, and the kit's hold cells
+  are freed for hold repair alone. `make added_cells` counts every cell
+  added for hold, by an odb property that each hold step sets.
+- The timing views are no more optimistic than the block. Each corner has
+  an early view for hold and a late view for setup with the block's
+  derates, and each view states the clock reference of the port budgets.
+  `make check_views` times every port through the views as
+  `doc/integration.rst` tells the chip to, and fails where a port reads
+  more than 1 ps more slack than in the block itself. It fails on release
+  1.1's views.
+- Every figure in `doc/integration.rst` comes from run 12, the tables of
+  pins, straps, power, IR and scan from `make integration_figures`. The
+  pin order file is committed in `views/`.
+- CI runs `make model`, `make tag_pairs` and `make cfg_request_rule`.
 
 Known limitations:
 
 - The SRAM macros have typical views only, read at every corner, so
   timing through the macros is an estimate, and so are their power and
   the IR drop that follows from it.
-- The Liberty views model the functional mode only and read a few tens
-  of picoseconds more optimistic than the block's own timing at its
-  ports (`doc/integration.rst`).
+- The Liberty views model the functional mode only, at the block's own
+  input driver and 10 fF output load.
 - Hold at TT is not repaired by the flow, which loads SS and FF. Sign-off
-  times TT and passes it (+18.1 ps).
+  times TT and passes it (+8.0 ps).
 
 ## Tools
 
@@ -153,10 +185,11 @@ machine's Yosys installation and stops when one is missing. Other targets:
 | `make floorplan pdn gpl place` | `build/pnr/1_floorplan.odb` to `3_place.odb` |
 | `make picture` | the layout picture from the placed database |
 | `make cts grt route eco final gds` | clock tree, global and detailed route, the ECO rounds, final database and GDS in `build/pnr` |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode and the pin order, in `build/handoff` (`doc/integration.rst`) |
-| `make update_views` | copies the built LEF and Liberty views into `views/`, for a new layout of record |
-| `make check_views` | loads the views as chip integration would (pin sides, arcs, port timing at each corner) |
-| `make added_cells` | cells added after placement by cause, and hold buffers by the pins they end on |
+| `make handoff` | GDS, LEF, early and late Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode and the pin order, in `build/handoff` (`doc/integration.rst`) |
+| `make update_views` | copies the built LEF, Liberty views and pin order into `views/`, for a new layout of record |
+| `make check_views` | loads the views as chip integration would (pin sides, arcs, port timing at each corner) and holds their port timing to the block's own |
+| `make integration_figures` | the figure tables of `doc/integration.rst` from the release build and its sign-off run |
+| `make added_cells` | cells added after placement by cause, and every hold cell by stage, cell and the pins it ends on |
 | `make setup_paths` | the ten worst setup paths of the final layout at SS |
 | `make cfg_request_rule` | the formal proof of the register port's request rule |
 | `make tag_pairs` | the formal proof that the registered tag comparison of the walk slots equals the comparison of the stored tags |

@@ -84,7 +84,9 @@ the lock, gave:
 
 and every own check passed: memory release, floorplan and scan targets,
 scan flush, four-state reset, Vt mix (SLVT 4.97%), clock tree and the
-hand-off views.
+hand-off views. With the records committed (bb01ac2), ``signoff run
+signoff/chinle_ptw.toml --release`` gave SIGNOFF PASS with 31 checks, the
+record check included. Release 1.2 is bb01ac2.
 
 ``make added_cells`` from ``3_place.odb`` to ``6_final.odb``:
 

@@ -114,7 +114,7 @@ Open, with their figures and causes in `runs/011_hold_cells.rst`:
 |---|---|---|
 | 1.0 | run 8 | none exactly: run 8 was routed at 4d05fc5 and its ECO rounds ran at later commits, the first at an earlier ECO script. Release 1.1 replaces it. |
 | 1.1 | run 10 | 5479209, which gives run 10's figures exactly (+5.3 ps setup at SS, +7.5 ps hold at FF, 57,516 cells, 47.416 mW) |
-| 1.2 | run 12 | the release commit named in `runs/011_hold_cells.rst` |
+| 1.2 | run 12 | bb01ac2, the commit that `make signoff SIGNOFF_FLAGS=--record` and `signoff run --release` passed on; later commits up to the next run change documents only |
 
 ## Release 1.2
 

@@ -3,11 +3,14 @@
 ECO1_DIR := $(BUILD)/eco1
 ECO1_SRC := $(ECO1_DIR)/src
 ECO1_SYNTH := $(ECO1_DIR)/synth
+ECO1_DB := $(ECO1_DIR)/6_final.odb
 ECO1_PATCH := eco/eco1_ack_write.patch
 ECO1_EXTRA_PATCH ?=
 ECO1_SOURCES := $(shell find rtl tb tests model -type f | LC_ALL=C sort)
+# The run of record of the ECO layout, named in the head of its views
+ECO1_HANDOFF_RUN ?= 13
 
-.PHONY: eco1_src eco1_synth
+.PHONY: eco1_src eco1_synth eco1 eco1_gds eco1_handoff eco1_check_views eco1_update_views eco1_checks
 
 # Record the extra patch, rewritten only when it changes
 $(BUILD)/stamps/eco1_src_parameters.txt: FORCE
@@ -63,3 +66,74 @@ $(ECO1_SYNTH)/chinle_ptw.v: $(BUILD)/stamps/eco1_synth.sha256
 $(ECO1_SYNTH)/stat.txt $(ECO1_SYNTH)/area.txt: $(ECO1_SYNTH)/chinle_ptw.v
 
 eco1_synth: $(ECO1_SYNTH)/chinle_ptw.v
+
+# Run the ECO script on the release database
+# PNR_DIR names the base's folder, which the script reads and never writes.
+# The outputs are removed when the script fails, because it writes the
+# database before extraction and a later failure would leave it looking done.
+# SDC_FILE and OPENROAD are set in pnr.mk, which is read after this file.
+$(eval $(call content_stamp,eco1_layout,flow/eco1.tcl flow/load.tcl flow/reports.tcl flow/hold.tcl \
+	flow/scan_order.tcl $$(SDC_FILE)))
+
+ECO1_OUTPUTS := $(addprefix $(ECO1_DIR)/6_final.,odb def v spef)
+
+$(ECO1_DB): $(BUILD)/stamps/eco1_layout.sha256 $(BUILD)/pnr/6_final.odb $(PLATFORM)/.done
+	@mkdir -p $(ECO1_DIR)/logs
+	@echo "eco1: running flow/eco1.tcl on $(BUILD)/pnr/6_final.odb, log in $(ECO1_DIR)/logs/eco1.log"
+	@rm -f $(ECO1_OUTPUTS)
+	@start=$$(date +%s); \
+	PLATFORM=$(PLATFORM) THREADS=$(THREADS) SDC_FILE=$(SDC_FILE) PNR_DIR=$(BUILD)/pnr ECO_DIR=$(ECO1_DIR) \
+		$(OPENROAD) flow/eco1.tcl > $(ECO1_DIR)/logs/eco1.log 2>&1 || { \
+		tail -20 $(ECO1_DIR)/logs/eco1.log; rm -f $(ECO1_OUTPUTS); echo "eco1: flow/eco1.tcl failed"; exit 1; }; \
+	for output in $(ECO1_OUTPUTS); do \
+		[ -s $$output ] || { rm -f $(ECO1_OUTPUTS); echo "eco1: flow/eco1.tcl wrote no $$output"; exit 1; }; \
+	done; \
+	echo "eco1: finished in $$(( $$(date +%s) - start )) s" | tee -a $(ECO1_DIR)/logs/eco1.log
+
+$(filter-out $(ECO1_DB),$(ECO1_OUTPUTS)): $(ECO1_DB)
+
+# Stream the GDS as the base's is streamed
+$(ECO1_DIR)/6_final.gds: $(BUILD)/stamps/pnr_gds.sha256 $(ECO1_DIR)/6_final.def $(PLATFORM)/.done
+	@echo "eco1: streaming $@, log in $(ECO1_DIR)/logs/6_gds.log"
+	@$(KLAYOUT) -zz -rd platform=$(PLATFORM) -rd def_file=$(ECO1_DIR)/6_final.def \
+		-rd out_file=$(@:.gds=.new.gds) -r scripts/stream_gds.py > $(ECO1_DIR)/logs/6_gds.log 2>&1 || { \
+		tail -20 $(ECO1_DIR)/logs/6_gds.log; rm -f $(@:.gds=.new.gds); echo "eco1: GDS stream failed"; exit 1; }
+	@mv $(@:.gds=.new.gds) $@
+	@tail -3 $(ECO1_DIR)/logs/6_gds.log
+
+eco1: $(ECO1_DB)
+eco1_gds: $(ECO1_DIR)/6_final.gds
+
+# Build, check and commit the hand-off views of the ECO layout
+# handoff.mk is run again with the ECO's folders. Its script stamps are shared
+# with the base, and its database and run stamps follow whichever layout was
+# built last, so switching between the two rebuilds the views.
+ECO1_HANDOFF := HANDOFF_DB=$(ECO1_DB) HANDOFF_DIR=$(ECO1_DIR)/handoff HANDOFF_WORK=$(ECO1_DIR)/handoff_work \
+	HANDOFF_RUN=$(ECO1_HANDOFF_RUN)
+
+eco1_handoff:
+	@$(MAKE) --no-print-directory handoff $(ECO1_HANDOFF)
+
+eco1_check_views:
+	@$(MAKE) --no-print-directory check_views $(ECO1_HANDOFF) VIEWS_DIR=$(ECO1_DIR)/handoff
+
+eco1_update_views:
+	@$(MAKE) --no-print-directory update_views $(ECO1_HANDOFF)
+
+# Run the project's own checks on the ECO layout, keeping every verdict
+# The four-state reset check simulates the patched netlist, as the base's
+# simulates its own. The floorplan check keeps the base's synthesized area,
+# because the floorplan is the base's.
+eco1_checks: $(ECO1_DB) $(ECO1_DIR)/6_final.gds $(ECO1_SYNTH)/chinle_ptw.v
+	@status=0; \
+	echo "eco1_checks: memory release"; \
+	scripts/check_memory_release.sh $(PLATFORM) $(ECO1_SYNTH)/chinle_ptw.v $(ECO1_DIR)/6_final.v || status=1; \
+	echo "eco1_checks: floorplan and scan targets"; \
+	$(MAKE) --no-print-directory check_floorplan CHECK_DB=$(ECO1_DB) || status=1; \
+	echo "eco1_checks: scan flush, reset check, Vt mix, clock tree"; \
+	$(MAKE) -k --no-print-directory checks CHECKS_DIR=$(ECO1_DIR)/checks SCAN_DB=$(ECO1_DB) VT_MIX_DB=$(ECO1_DB) \
+		CLOCK_DB=$(ECO1_DB) CLOCK_SPEF=$(ECO1_DIR)/6_final.spef RESET_X_NETLIST=$(ECO1_SYNTH)/chinle_ptw.v || status=1; \
+	echo "eco1_checks: hand-off views"; \
+	$(MAKE) --no-print-directory eco1_handoff eco1_check_views || status=1; \
+	if [ $$status -ne 0 ]; then echo "eco1_checks: an own check failed"; fi; \
+	exit $$status

@@ -3,15 +3,24 @@
 CI_DIR := $(BUILD)/ci
 CI_JOBS ?= 8
 
-.PHONY: ci ci-signoff ci-formal ci-flow ci-early
+.PHONY: ci ci-signoff ci-eco1 ci-formal ci-flow ci-early
 
-ci: ci-signoff ci-formal ci-flow ci-early
+ci: ci-signoff ci-eco1 ci-formal ci-flow ci-early
 	@echo "ci: every step passed"
 
 # Check the lock, the design files, the bench, coverage and the mutants
 ci-signoff:
 	@echo "ci: signoff lock, design, bench, coverage, mutants"
 	signoff run signoff/chinle_ptw.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/signoff
+
+# Check ECO 1 on its patched copy as the base is checked
+# The early run on the ECO's synthesized netlist is left out to keep CI near
+# 25 minutes, because with its synthesis it adds about two and a half.
+ci-eco1:
+	@echo "ci: ECO 1 copy, signoff lock, design, bench, coverage, mutants"
+	$(MAKE) --no-print-directory eco1_src
+	signoff run signoff/chinle_ptw_eco1.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
+		--out $(CI_DIR)/signoff_eco1
 
 # Run the formal proofs and the protocol models
 # Two jobs let the long tag_pairs proof (one thread) run beside the models

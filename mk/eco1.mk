@@ -72,7 +72,7 @@ eco1_synth: $(ECO1_SYNTH)/chinle_ptw.v
 # The outputs are removed when the script fails, because it writes the
 # database before extraction and a later failure would leave it looking done.
 # SDC_FILE and OPENROAD are set in pnr.mk, which is read after this file.
-$(eval $(call content_stamp,eco1_layout,flow/eco1.tcl flow/load.tcl flow/reports.tcl flow/hold.tcl \
+$(eval $(call content_stamp,eco1_layout,flow/eco1.tcl flow/load.tcl flow/reports.tcl flow/hold.tcl flow/scan_restitch.tcl \
 	flow/scan_order.tcl $$(SDC_FILE)))
 
 ECO1_OUTPUTS := $(addprefix $(ECO1_DIR)/6_final.,odb def v spef)

@@ -5,6 +5,7 @@ set flow_dir [file dirname [info script]]
 source $flow_dir/load.tcl
 source $flow_dir/reports.tcl
 source $flow_dir/hold.tcl
+source $flow_dir/guides.tcl
 set pnr_dir $::env(PNR_DIR)
 set report_dir $pnr_dir/reports
 
@@ -377,6 +378,7 @@ if {![violates $before] && [dict size $slew_drivers] == 0} {
         }
     }
     global_route -end_incremental
+    sort_guides
     global_connect
 
     # Clear the markers of the earlier route

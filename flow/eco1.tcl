@@ -6,6 +6,7 @@ source $flow_dir/load.tcl
 source $flow_dir/reports.tcl
 source $flow_dir/hold.tcl
 source $flow_dir/scan_restitch.tcl
+source $flow_dir/guides.tcl
 set pnr_dir $::env(PNR_DIR)
 set eco_dir $::env(ECO_DIR)
 set report_dir $eco_dir/reports
@@ -263,7 +264,7 @@ attach $valid_d_cell [[$valid_start_pin getMTerm] getName] $strobe_or
 
 # Acknowledge a replay only on its own level
 set capture_ack [new_net $bridge/eco1_capture_ack]
-gate OA21x2_ASAP7_75t_R $bridge/eco1_capture_ack [list A1 $replay_n A2 $taken_q B $capture] $capture_ack
+gate OA21x2_ASAP7_75t_R $bridge/eco1_capture_ack_gate [list A1 $replay_n A2 $taken_q B $capture] $capture_ack
 attach $ack_d_cell [[$ack_capture_pin getMTerm] getName] $capture_ack
 
 # Record the access at the reset start
@@ -273,8 +274,8 @@ gate NAND3x1_ASAP7_75t_R $bridge/eco1_made [list A $valid_n B $capture_n C $ack_
 set replay_record [new_net $bridge/eco1_replay_record]
 set replay_next [new_net $bridge/eco1_replay_next]
 set replay_d [new_net $bridge/eco1_replay_d]
-gate OA21x2_ASAP7_75t_R $bridge/eco1_replay_record [list A1 $replay_q A2 $made B $seen_n] $replay_record
-gate AO32x1_ASAP7_75t_R $bridge/eco1_replay_next \
+gate OA21x2_ASAP7_75t_R $bridge/eco1_replay_record_gate [list A1 $replay_q A2 $made B $seen_n] $replay_record
+gate AO32x1_ASAP7_75t_R $bridge/eco1_replay_next_gate \
     [list A1 $reset_start_n A2 $replay_q A3 $capture_n B1 $reset_start B2 $replay_record] $replay_next
 gate AND2x2_ASAP7_75t_R $bridge/eco1_replay_clear [list A $replay_next B $cfg_reset_n] $replay_d
 attach $replay D $replay_d
@@ -282,8 +283,8 @@ attach $replay D $replay_d
 set taken_record [new_net $bridge/eco1_taken_record]
 set taken_next [new_net $bridge/eco1_taken_next]
 set taken_d [new_net $bridge/eco1_taken_d]
-gate OR2x2_ASAP7_75t_R $bridge/eco1_taken_record [list A $taken_q B $made] $taken_record
-gate AO32x1_ASAP7_75t_R $bridge/eco1_taken_next \
+gate OR2x2_ASAP7_75t_R $bridge/eco1_taken_record_gate [list A $taken_q B $made] $taken_record
+gate AO32x1_ASAP7_75t_R $bridge/eco1_taken_next_gate \
     [list A1 $reset_start_n A2 $taken_q A3 $request_seen B1 $reset_start B2 $taken_record] $taken_next
 gate AND2x2_ASAP7_75t_R $bridge/eco1_taken_clear [list A $taken_next B $cfg_reset_n] $taken_d
 attach $taken D $taken_d
@@ -624,6 +625,7 @@ proc route_changes {round} {
     }
     set touched [dict create]
     global_route -end_incremental
+    sort_guides
     filler_placement $fill_masters
     check_placement -verbose
     global_connect

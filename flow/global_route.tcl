@@ -4,6 +4,7 @@ set corners {slow fast}
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/reports.tcl
 source [file dirname [info script]]/hold.tcl
+source [file dirname [info script]]/guides.tcl
 set pnr_dir $::env(PNR_DIR)
 set report_dir $pnr_dir/reports
 read_db $pnr_dir/4_cts.odb
@@ -53,5 +54,6 @@ check_antennas -report_file $report_dir/5_1_antennas.txt
 # Report and save
 estimate_parasitics -global_routing
 report_stage 5_1_grt
+sort_guides
 write_db $pnr_dir/5_1_grt.odb
 puts "global_route: wrote $pnr_dir/5_1_grt.odb"

@@ -72,7 +72,7 @@ eco1_synth: $(ECO1_SYNTH)/chinle_ptw.v
 # The outputs are removed when the script fails, because it writes the
 # database before extraction and a later failure would leave it looking done.
 # SDC_FILE and OPENROAD are set in pnr.mk, which is read after this file.
-$(eval $(call content_stamp,eco1_layout,flow/eco1.tcl flow/load.tcl flow/reports.tcl flow/hold.tcl flow/scan_restitch.tcl \
+$(eval $(call content_stamp,eco1_layout,flow/eco1.tcl flow/load.tcl flow/reports.tcl flow/hold.tcl flow/scan_restitch.tcl flow/guides.tcl \
 	flow/scan_order.tcl $$(SDC_FILE)))
 
 ECO1_OUTPUTS := $(addprefix $(ECO1_DIR)/6_final.,odb def v spef)
@@ -133,6 +133,8 @@ eco1_checks: $(ECO1_DB) $(ECO1_DIR)/6_final.gds $(ECO1_SYNTH)/chinle_ptw.v
 	echo "eco1_checks: scan flush, reset check, Vt mix, clock tree"; \
 	$(MAKE) -k --no-print-directory checks CHECKS_DIR=$(ECO1_DIR)/checks SCAN_DB=$(ECO1_DB) VT_MIX_DB=$(ECO1_DB) \
 		CLOCK_DB=$(ECO1_DB) CLOCK_SPEF=$(ECO1_DIR)/6_final.spef RESET_X_NETLIST=$(ECO1_SYNTH)/chinle_ptw.v || status=1; \
+	echo "eco1_checks: clock tree against the base"; \
+	scripts/compare_clock_tree.sh $(CHECKS_DIR)/clock_tree.log $(ECO1_DIR)/checks/clock_tree.log || status=1; \
 	echo "eco1_checks: hand-off views"; \
 	$(MAKE) --no-print-directory eco1_handoff eco1_check_views || status=1; \
 	if [ $$status -ne 0 ]; then echo "eco1_checks: an own check failed"; fi; \

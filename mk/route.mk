@@ -4,9 +4,9 @@ ROUTE_WORK ?= $(BUILD)/route_work
 KLAYOUT ?= klayout
 
 $(eval $(call content_stamp,pnr_cts,flow/load.tcl flow/reports.tcl flow/hold.tcl flow/scan_order.tcl flow/scan_restitch.tcl flow/cts.tcl $(SDC_FILE)))
-$(eval $(call content_stamp,pnr_global_route,flow/load.tcl flow/reports.tcl flow/hold.tcl flow/scan_order.tcl flow/global_route.tcl $(SDC_FILE)))
+$(eval $(call content_stamp,pnr_global_route,flow/load.tcl flow/reports.tcl flow/hold.tcl flow/guides.tcl flow/scan_order.tcl flow/global_route.tcl $(SDC_FILE)))
 $(eval $(call content_stamp,pnr_detail_route,flow/load.tcl flow/detail_route.tcl))
-$(eval $(call content_stamp,pnr_eco,flow/load.tcl flow/reports.tcl flow/hold.tcl flow/scan_order.tcl flow/eco.tcl $(SDC_FILE)))
+$(eval $(call content_stamp,pnr_eco,flow/load.tcl flow/reports.tcl flow/hold.tcl flow/guides.tcl flow/scan_order.tcl flow/eco.tcl $(SDC_FILE)))
 $(eval $(call content_stamp,pnr_final,flow/load.tcl flow/reports.tcl flow/hold.tcl flow/scan_order.tcl flow/final.tcl $(SDC_FILE)))
 $(eval $(call content_stamp,pnr_gds,scripts/stream_gds.py))
 

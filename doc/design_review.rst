@@ -334,6 +334,72 @@ planned name a test or run that does not exist yet.
        the flow at every stage (*Chinle-PTW specification*, Hold repair).
      - Sign-off's sdc check of the input delays and its hold timing at
        SS, TT and FF on run 12 (passes).
+   * - R4-1
+     - serious
+     - The walk side acknowledges a CTRL write at edge -5 (edges of
+       ``clk_walk`` after ``rst_walk_n`` falls). The stale acknowledge
+       level raises ``cfg_ack`` at edge 16, the host lowers ``cfg_req``
+       and the level falls at edge 32. A 40-cycle walk reset ends at edge
+       43, the walk side sees no level, and the write is never applied,
+       although its ``cfg_ack`` rose after the reset took effect. Release
+       1.2 also applies a held write again after a reset that should have
+       cleared it.
+     - At the edge where the reset takes effect the walk side records, in
+       flops that the walk reset does not clear, whether it had made the
+       access and whether it had seen ``cfg_ack`` through a new
+       ``ptw_sync``. A made access whose ``cfg_ack`` was not seen is
+       applied once after the hold-off from the access registers, with no
+       acknowledge if its level has fallen (*Chinle-PTW specification*,
+       Register accesses across a walk reset).
+     - ECO 1's patch: the resets run of the top bench (held writes, long
+       resets, held reads at 4, 20, 40 and 80 cycles) and the unit bench's
+       walk reset steps, which fail on release 1.2's RTL and pass on 1.3's.
+   * - R4-2
+     - serious
+     - Two synchronizer stages and a record flop on the nearest chain of
+       997 flops give 1,000 against 997, and chain balance allows one flop
+       of difference.
+     - The new flops go to the shortest ``clk_walk`` chains, one each,
+       behind a member on an ungated leaf, never last and never between a
+       synchronizer's stages, and are clocked from that member's leaf.
+     - Floorplan and scan check and scan flush on the ECO's final database
+       (``make eco1_checks``).
+   * - R4-3
+     - serious
+     - The ECO's configuration, as first listed, lacks the platform, modes,
+       macros, scan insertion, allowed constants, crossings, scan port
+       budgets and power sources, and including the base configuration
+       instead sets keys twice. Its faults patch ``rtl/``, which never
+       reaches the patched copy.
+     - The shared tables are in ``signoff/chinle_ptw.common.toml``, read by
+       both configurations. The ECO's configuration has its own design file
+       of the patched copy, files, ``[frozen]``, rebuilt views, goals, and
+       faults whose build remakes the copy. No filler entry stands under
+       ``except``.
+     - ``signoff validate`` on both files, and ``signoff run`` of the ECO's
+       configuration after make builds the copy.
+   * - R4-4
+     - minor
+     - ``runs/signoff.csv`` has rows for ``chinle_ptw`` only, so the record
+       check of the ECO's configuration fails on a clean checkout.
+     - A recorded run of the ECO's configuration, with its rows committed.
+     - The release run.
+   * - R4-5
+     - minor
+     - Extraction drops the router's patches, and cells added by repair
+       after routing are left unrouted.
+     - ``flow/eco1.tcl`` writes its final database from the routed
+       database before extraction, as the final stage does, and routes
+       again after any repair.
+     - DRC and LVS of the ECO run.
+   * - R4-6
+     - minor
+     - A ``cfg_req`` that is still high when a register port reset ends is
+       taken as a new access, so a held ERROR clear is applied again and
+       can erase an error recorded since.
+     - The interface requires ``cfg_req`` low from the fall of
+       ``rst_cfg_n`` until the reset ends.
+     - Interface text. The bench keeps to it.
    * - M-1
      - minor
      - Found by the message model. After a walk reset alone the in-flight

@@ -567,14 +567,25 @@ Cases where requests meet
        a younger walk that finishes first holds its response until the
        older one has responded. Walks with different tags are not held
    * - a register access during a walk reset
-     - it completes after the walk domain leaves reset; a write that was
-       in progress when the reset took effect is applied again afterwards
+     - a write whose ``cfg_ack`` rose before the reset took effect is
+       cleared with the other registers and never applied again. Any
+       other write is applied exactly once after the reset ends, whether
+       or not ``cfg_req`` is still high then, and its ``cfg_ack`` can rise
+       during the reset. A read is never served again once its
+       ``cfg_ack`` has risen, and ``cfg_rdata`` keeps that data. Either
+       outcome can occur for a ``cfg_ack`` that rises between the first
+       and the third ``clk_walk`` edge after ``rst_walk_n`` falls. This is
+       release 1.3; release 1.2 applies a write again when you still hold
+       ``cfg_req`` high after its ``cfg_ack``, and loses a write whose
+       ``cfg_req`` falls during a walk reset of more than about 30 cycles
    * - a register access during a register port reset
      - it is dropped; ``cfg_ack`` is low from the fourth ``clk_cfg`` edge
        of the reset, and the next access may start once the reset ends.
        ``cfg_ack`` can still rise at one of the first three edges for an
        access that was under way, so you must ignore it while
-       ``rst_cfg_n`` is low
+       ``rst_cfg_n`` is low. You must hold ``cfg_req`` low from the fall
+       of ``rst_cfg_n`` until the reset ends, because a request still high
+       then is taken as a new access
 
 Resets
 ------

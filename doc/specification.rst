@@ -552,9 +552,11 @@ domain is ready again, no port accepts a transfer.
        are swept after the reset.
      - the outstanding bits, and the bridge's read data register, which
        has no reset
-     - An access in progress is served after the reset ends. A request
-       level that is still high is served again, so a write whose
-       ``cfg_req`` is still high is applied again.
+     - In release 1.3, an access whose ``cfg_ack`` had risen when the
+       reset took effect is never served again, and any other access is
+       applied once after the reset (Register accesses across a walk
+       reset below). Release 1.2 serves a request level again if it is
+       still high once the hold-off ends.
    * - ``rst_cfg_n`` alone
      - the cfg side of the bridge, with its write flag cleared
      - the walk domain, its walks and its reads
@@ -572,6 +574,96 @@ cfg reset clears the write flag, so a stale request level that the walk
 side samples just after a cfg reset produces a read, which has no side
 effect. The cfg side starts no new access until it sees the acknowledge
 level low.
+
+Register accesses across a walk reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In this section edges are ``clk_walk`` edges counted from the fall of
+``rst_walk_n``. Stage 1 of the reset synchronizer samples the pin at edge
+1, the reset register is set at edge 3, and the walk registers take their
+reset values at edge 4, where the reset takes effect. If stage 1 goes
+metastable, each of these is one edge later. A level that crosses from
+``clk_walk`` into ``clk_cfg`` is seen by the cfg side's second stage at
+the second ``clk_cfg`` edge after it changes, which is 9 to 16 edges
+later at the 8:1 clock ratio, and one ``clk_cfg`` period later if stage 1
+goes metastable, which can only happen when the level changes close to a
+``clk_cfg`` edge. A level that crosses into ``clk_walk`` is seen two
+edges after it changes, or three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - edge
+   * - walk side's acknowledge level cleared
+     - 4 (5)
+   * - latest ``cfg_ack`` raised by the stale acknowledge level
+     - 20 (21)
+   * - hold-off ends, first replay or new strobe
+     - 21 (22)
+   * - first reload of ``held_rdata``
+     - 22 (23)
+
+The acknowledge level falls at edge 4. The cfg side's second stage holds
+it high until the second ``clk_cfg`` edge after the fall, at edge 20 at
+the latest. A ``clk_cfg`` edge close to edge 4 can leave stage 1
+metastable for one period, but the level is then seen low two edges after
+the next one, again at about edge 20. The cfg side can therefore still raise
+``cfg_ack`` for an access acknowledged before the reset up to about edge
+20, or 21 when the walk reset itself resolves an edge late. ``cfg_ack``
+takes ``held_rdata`` with it, so the walk side counts a hold-off of 16
+cycles from the edge where the reset takes effect and starts no access
+before edge 21. ``held_rdata`` is reloaded one edge after a strobe, so the
+stale ``cfg_ack`` always takes the data read before the reset.
+
+At the edge where the reset takes effect, the walk side records two
+facts in flops that the walk reset does not clear: whether it had made
+the access (its strobe, capture or acknowledge level was set), and
+whether it had seen ``cfg_ack`` through a third ``ptw_sync``, which
+carries ``cfg_ack`` into ``clk_walk``. The record decides the access
+once the reset has ended and the hold-off has run out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - made
+     - ``cfg_ack`` seen
+     - after the reset
+   * - yes
+     - yes
+     - never served again; the level stays blocked until it falls
+   * - yes
+     - no
+     - strobed once from the access registers, which do not reload
+       before it; acknowledged only if the same level is still high
+   * - no
+     - either
+     - served as a new access when its level is seen
+
+A replay is acknowledged only while the level it was made for has not
+fallen since the reset, because a level raised during a long reset is a
+new access that must still be served. A register port reset, passed into
+``clk_walk`` by the second ``ptw_reset_sync``, clears the record, since it
+ends every access.
+
+The record reads the second stage of the new ``ptw_sync``, which holds
+``cfg_ack`` as sampled two edges earlier. The reset takes effect at edge
+4 or 5, so ``cfg_ack`` is seen if stage 1 sampled it high at edge 2 or 3,
+and stage 1 itself can take a rising ``cfg_ack`` one edge late. A write
+whose ``cfg_ack`` rises before edge 1 is therefore always seen, and is
+cleared by the reset with every earlier write. A write whose ``cfg_ack``
+rises after edge 3, or has not risen, is never seen, and is applied once
+after the reset. Between edges 1 and 3 either outcome can occur. This
+window of two edges lies inside the first 12 edges, which the testbench
+leaves free.
+
+Release 1.2 has neither the record nor the new synchronizer. It serves any
+request level that is still high once the hold-off ends, so a write whose
+host holds ``cfg_req`` after ``cfg_ack`` is applied again after a reset
+that should have cleared it. A write whose walk side acknowledged it just
+before the reset, and whose ``cfg_req`` falls during a reset longer than
+about 30 cycles, is never applied after the reset, although its
+``cfg_ack`` rose after the reset took effect (review R4-1).
 
 The outstanding bits are cleared only when the walk reset is pending
 while ``rst_cfg_n``, passed into ``clk_walk`` through a second

@@ -581,6 +581,20 @@ foreach inst $new_flops {
     puts [format "eco1: %s on chain %d behind %s, leaf %s, %.1f um away" {*}[lindex $stitched end]]
 }
 
+# List the chains
+# The list has the form of the chain stage's report, one flop a line with
+# its chain, position, clock, leaf and name.
+set channel [open $report_dir/scan_chains.txt w]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set clock $domain([lindex $members($chain) 0])
+    set position 0
+    foreach inst $members($chain) {
+        puts $channel "$chain $position $clock [[[$inst findITerm CLK] getNet] getName] [$inst getName]"
+        incr position
+    }
+}
+close $channel
+
 # Run a script in an OpenROAD session of its own
 # Extraction rewrites the wires of the database it runs on, and a second
 # detailed_route in one session starts from the first one's markers, so each

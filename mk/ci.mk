@@ -21,6 +21,7 @@ ci-eco1:
 	$(MAKE) --no-print-directory eco1_src
 	signoff run signoff/chinle_ptw_eco1.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
 		--out $(CI_DIR)/signoff_eco1
+	$(MAKE) --no-print-directory eco1_regs_bridge
 
 # Run the formal proofs and the protocol models
 # Two jobs let the long tag_pairs proof (one thread) run beside the models

@@ -8,9 +8,9 @@ ECO1_PATCH := eco/eco1_ack_write.patch
 ECO1_EXTRA_PATCH ?=
 ECO1_SOURCES := $(shell find rtl tb tests model -type f | LC_ALL=C sort)
 # The run of record of the ECO layout, named in the head of its views
-ECO1_HANDOFF_RUN ?= 13
+ECO1_HANDOFF_RUN ?= 14
 
-.PHONY: eco1_src eco1_synth eco1 eco1_gds eco1_handoff eco1_check_views eco1_update_views eco1_checks
+.PHONY: eco1_src eco1_synth eco1 eco1_gds eco1_handoff eco1_check_views eco1_update_views eco1_checks eco1_regs_bridge
 
 # Record the extra patch, rewritten only when it changes
 $(BUILD)/stamps/eco1_src_parameters.txt: FORCE
@@ -139,3 +139,15 @@ eco1_checks: $(ECO1_DB) $(ECO1_DIR)/6_final.gds $(ECO1_SYNTH)/chinle_ptw.v
 	$(MAKE) --no-print-directory eco1_handoff eco1_check_views || status=1; \
 	if [ $$status -ne 0 ]; then echo "eco1_checks: an own check failed"; fi; \
 	exit $$status
+
+# Run the patched register and bridge unit bench
+.PHONY: eco1_regs_bridge
+eco1_regs_bridge: $(ECO1_DIR)/src.done
+	OUT_DIR=$(abspath $(ECO1_DIR))/regs_bridge $(ECO1_SRC)/tests/run_regs_bridge.sh
+
+# Write the integration figures of the ECO layout
+.PHONY: eco1_integration_figures
+eco1_integration_figures:
+	@$(MAKE) --no-print-directory integration_figures FIGURES_RUN=$(ECO1_HANDOFF_RUN) FIGURES_LAYOUT=$(ECO1_DIR) \
+		FIGURES_HANDOFF=$(ECO1_DIR)/handoff FIGURES_CHECKS=$(ECO1_DIR)/checks \
+		FIGURES_SIGNOFF=$(BUILD)/signoff/chinle_ptw_eco1 FIGURES_CHAINS=$(ECO1_DIR)/reports/scan_chains.txt

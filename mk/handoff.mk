@@ -6,7 +6,7 @@ HANDOFF_DB ?= $(BUILD)/pnr/6_final.odb
 HANDOFF_GDS ?= $(HANDOFF_DB:.odb=.gds)
 HANDOFF_PARASITICS ?= extracted
 # The run of record, named in the head of the abstract and Liberty views
-HANDOFF_RUN ?= 12
+HANDOFF_RUN ?= 13
 HANDOFF_THREADS := 2
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift

@@ -13,8 +13,19 @@ $(HANDOFF_DIR)/chinle_ptw.pins: $(BUILD)/stamps/handoff_run.txt
 # The build is read as it stands and nothing in it is remade, because a page
 # of figures should not start a layout or a sign-off run. A missing or
 # unreadable input stops the script and leaves the committed page as it was.
+# FIGURES_LAYOUT and the folders after it name another layout, such as
+# ECO 1's (make eco1_integration_figures).
+FIGURES_LAYOUT ?= $(BUILD)/pnr
+FIGURES_HANDOFF ?= $(HANDOFF_DIR)
+FIGURES_CHECKS ?= $(CHECKS_DIR)
+FIGURES_SIGNOFF ?= $(BUILD)/signoff/chinle_ptw
+FIGURES_CHAINS ?= $(FIGURES_LAYOUT)/reports/scan_restitch.txt
+FIGURES_DESIGN ?= design.json
+
 integration_figures:
 	@start=$$(date +%s); \
 	$${PYTHON_EXE:-python3} scripts/integration_figures.py --run "$(FIGURES_RUN)" --build $(BUILD) \
-		--platform $(PLATFORM) --work $(BUILD)/integration_figures --output $(FIGURES_FILE) && \
+		--platform $(PLATFORM) --work $(BUILD)/integration_figures --output $(FIGURES_FILE) \
+		--layout $(FIGURES_LAYOUT) --handoff $(FIGURES_HANDOFF) --checks $(FIGURES_CHECKS) \
+		--signoff $(FIGURES_SIGNOFF) --chains $(FIGURES_CHAINS) --design $(FIGURES_DESIGN) && \
 	echo "integration_figures: finished in $$(( $$(date +%s) - start )) s"

@@ -20,6 +20,11 @@ parser.add_argument("--work", required=True)
 parser.add_argument("--output", required=True)
 parser.add_argument("--sources", default="signoff/chinle_ptw.sources.toml")
 parser.add_argument("--design", default="design.json")
+parser.add_argument("--layout", help="folder of 6_final.odb and 6_final.def (default BUILD/pnr)")
+parser.add_argument("--handoff", help="folder of the hand-off views (default BUILD/handoff)")
+parser.add_argument("--checks", help="folder of the own checks' logs (default BUILD/checks)")
+parser.add_argument("--signoff", help="folder of the sign-off run (default BUILD/signoff/chinle_ptw)")
+parser.add_argument("--chains", help="chain list (default LAYOUT/reports/scan_restitch.txt)")
 args = parser.parse_args()
 
 
@@ -73,17 +78,20 @@ if not re.fullmatch(r"\S+", run):
     fail("FIGURES_RUN names no run")
 run_label = f"run {run}"
 build = args.build
-signoff_dir = f"{build}/signoff/chinle_ptw"
+layout_dir = args.layout or f"{build}/pnr"
+handoff_dir = args.handoff or f"{build}/handoff"
+checks_dir = args.checks or f"{build}/checks"
+signoff_dir = args.signoff or f"{build}/signoff/chinle_ptw"
 
 # Check that every input is there
 inputs = {
-    "lef": f"{build}/handoff/chinle_ptw.lef",
-    "pins": f"{build}/handoff/chinle_ptw.pins",
-    "gds": f"{build}/handoff/chinle_ptw.gds",
-    "odb": f"{build}/pnr/6_final.odb",
-    "def": f"{build}/pnr/6_final.def",
-    "chains": f"{build}/pnr/reports/scan_restitch.txt",
-    "flush": f"{build}/checks/scan_flush.log",
+    "lef": f"{handoff_dir}/chinle_ptw.lef",
+    "pins": f"{handoff_dir}/chinle_ptw.pins",
+    "gds": f"{handoff_dir}/chinle_ptw.gds",
+    "odb": f"{layout_dir}/6_final.odb",
+    "def": f"{layout_dir}/6_final.def",
+    "chains": args.chains or f"{layout_dir}/reports/scan_restitch.txt",
+    "flush": f"{checks_dir}/scan_flush.log",
     "report": f"{signoff_dir}/report.json",
     "instances": f"{signoff_dir}/power/instances.tsv",
     "layer_map": f"{args.platform}/KLayout/asap7.lyt",
@@ -104,7 +112,7 @@ with open(inputs["report"]) as stream:
     signoff_report = json.load(stream)
 figures = signoff_report.get("figures", {})
 read_by_signoff = signoff_report.get("inputs", {})
-for key, path in (("build/pnr/6_final.odb", inputs["odb"]), ("build/handoff/chinle_ptw.lef", inputs["lef"])):
+for key, path in ((inputs["odb"], inputs["odb"]), (inputs["lef"], inputs["lef"])):
     if key not in read_by_signoff:
         fail(f"{inputs['report']} lists no hash of {key}")
     if sha256(path) != read_by_signoff[key]:

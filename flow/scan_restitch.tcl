@@ -158,11 +158,17 @@ proc restitch_chains {} {
     close $report
 
     # Take out the link buffers left without loads
+    # They are taken out in name order, because the odb ids that they free
+    # go to the cells and nets created after them. The chains are read in
+    # the hash order of their odb handles, which follows memory addresses,
+    # so that order gave the later nets other ids from run to run, and the
+    # route parted.
     set removed 0
     set changed 1
     while {$changed} {
         set changed 0
-        dict for {name inst} $link_buffers {
+        foreach name [lsort [dict keys $link_buffers]] {
+            set inst [dict get $link_buffers $name]
             set net [[$inst findITerm Y] getNet]
             if {$net ne "NULL" && [load_count $net] > 0} {
                 continue

@@ -599,10 +599,12 @@ edges after it changes, or three.
      - 4 (5)
    * - latest ``cfg_ack`` raised by the stale acknowledge level
      - 20 (21)
+   * - stale ``cfg_ack`` seen by the walk side at the latest
+     - 23 (24)
    * - hold-off ends, first replay or new strobe
-     - 21 (22)
+     - 25 (26)
    * - first reload of ``held_rdata``
-     - 22 (23)
+     - 26 (27)
 
 The acknowledge level falls at edge 4. The cfg side's second stage holds
 it high until the second ``clk_cfg`` edge after the fall, at edge 20 at
@@ -611,10 +613,12 @@ metastable for one period, but the level is then seen low two edges after
 the next one, again at about edge 20. The cfg side can therefore still raise
 ``cfg_ack`` for an access acknowledged before the reset up to about edge
 20, or 21 when the walk reset itself resolves an edge late. ``cfg_ack``
-takes ``held_rdata`` with it, so the walk side counts a hold-off of 16
-cycles from the edge where the reset takes effect and starts no access
-before edge 21. ``held_rdata`` is reloaded one edge after a strobe, so the
-stale ``cfg_ack`` always takes the data read before the reset.
+takes ``held_rdata`` with it, and the walk side sees it two edges later, at
+edge 23 or 24. The walk side counts a hold-off of 20 cycles from the edge
+where the reset takes effect and starts no access before edge 25.
+``held_rdata`` is reloaded one edge after a strobe, so the stale
+``cfg_ack`` always takes the data read before the reset, and the walk side
+knows whether it has risen before it decides on a read.
 
 At the edge where the reset takes effect, the walk side records two
 facts in flops that the walk reset does not clear: whether it had made
@@ -634,17 +638,22 @@ once the reset has ended and the hold-off has run out.
      - never served again; the level stays blocked until it falls
    * - yes
      - no
-     - strobed once from the access registers, which do not reload
-       before it; acknowledged only if the same level is still high
+     - a write is strobed once from the access registers, which do not
+       reload before it, and is acknowledged only if the same level is
+       still high. A read is strobed again only if its level is still high
+       and ``cfg_ack`` has not been seen by the end of the hold-off, and is
+       dropped otherwise
    * - no
      - either
      - served as a new access when its level is seen
 
 A replay is acknowledged only while the level it was made for has not
 fallen since the reset, because a level raised during a long reset is a
-new access that must still be served. A register port reset, passed into
-``clk_walk`` by the second ``ptw_reset_sync``, clears the record, since it
-ends every access.
+new access that must still be served. A replay that is still pending when
+another walk reset takes effect is dropped if ``cfg_ack`` has been seen
+since the first reset, because that write was acknowledged before the
+second. A register port reset, passed into ``clk_walk`` by the second
+``ptw_reset_sync``, clears the record, since it ends every access.
 
 The record reads the second stage of the new ``ptw_sync``, which holds
 ``cfg_ack`` as sampled two edges earlier. The reset takes effect at edge
@@ -657,8 +666,9 @@ after the reset. Between edges 1 and 3 either outcome can occur. This
 window of two edges lies inside the first 12 edges, which the testbench
 leaves free.
 
-Release 1.2 has neither the record nor the new synchronizer. It serves any
-request level that is still high once the hold-off ends, so a write whose
+Release 1.2 has neither the record nor the new synchronizer, and its
+hold-off is 16 cycles. It serves any request level that is still high once
+the hold-off ends, so a write whose
 host holds ``cfg_req`` after ``cfg_ack`` is applied again after a reset
 that should have cleared it. A write whose walk side acknowledged it just
 before the reset, and whose ``cfg_req`` falls during a reset longer than

@@ -109,6 +109,7 @@ set capture_n [[pin_of "$bridge/capture_pending\$_SDFF_PP0_" QN] getNet]
 set capture [inverted $capture_n]
 set delayed_n [[pin_of "$bridge/reset_delayed\$_DFF_P_" QN] getNet]
 set cfg_ack [inverted [[pin_of "$bridge/cfg_ack\$_SDFFE_PP0P_" QN] getNet]]
+set access_write [inverted [[pin_of "$bridge/access_write\$_DFFE_PP_" QN] getNet]]
 set request_seen [find_net $bridge/request_seen]
 set cfg_reset_n [find_net u_reset_cfg_walk/rst_n_synced]
 
@@ -139,6 +140,7 @@ if {[llength $settled] != 1} {
     error "eco1: [$start_cell getName] has [llength $settled] other inputs, expected the hold-off's end"
 }
 set settled [lindex $settled 0]
+set settled_n [inverted $settled]
 set start_old [[$start_cell getFirstOutput] getNet]
 
 # Find the reset start
@@ -226,10 +228,11 @@ proc gate {master name inputs output} {
 # Registers
 set flop_master SDFHx1_ASAP7_75t_L
 set replay [new_cell $flop_master "$bridge/replay_pending\$_SDFFE_PP0P_"]
+set since [new_cell $flop_master "$bridge/acknowledged_since\$_SDFF_PP0_"]
 set taken [new_cell $flop_master "$bridge/level_taken\$_SDFFE_PP0P_"]
 set first [new_cell $flop_master "$bridge/u_cfg_ack_sync/first_stage\$_DFF_P_"]
 set second [new_cell $flop_master "$bridge/u_cfg_ack_sync/q\$_DFF_P_"]
-set new_flops [list $replay $taken $first $second]
+set new_flops [list $replay $taken $since $first $second]
 
 set replay_n [new_net $bridge/eco1_replay_n]
 set replay_q [new_net $bridge/replay_pending]
@@ -238,7 +241,9 @@ set taken_q [new_net $bridge/level_taken]
 set first_n [new_net $bridge/u_cfg_ack_sync/eco1_first_n]
 set first_q [new_net $bridge/u_cfg_ack_sync/first_stage]
 set seen_n [new_net $bridge/eco1_cfg_ack_seen_n]
+set since_n [new_net $bridge/eco1_acknowledged_since_n]
 attach $replay QN $replay_n
+attach $since QN $since_n
 attach $taken QN $taken_n
 attach $first QN $first_n
 attach $second QN $seen_n
@@ -255,10 +260,15 @@ set start_new [new_net $bridge/eco1_start_access]
 gate AND3x1_ASAP7_75t_R $bridge/eco1_start [list A $start_old B $replay_n C $taken_n] $start_new
 attach [$start_buffer getInst] [[$start_buffer getMTerm] getName] $start_new
 
+# Allow a write, or a read still waiting for cfg_ack
+set allowed [new_net $bridge/replay_allowed]
+gate AO21x1_ASAP7_75t_R $bridge/eco1_replay_allowed [list A1 $taken_q A2 $seen_n B $access_write] $allowed
+
 # Add the replay strobe
 set replay_strobe [new_net $bridge/eco1_replay_strobe]
 set strobe_or [new_net $bridge/eco1_strobe]
-gate AND4x1_ASAP7_75t_R $bridge/eco1_replay_and [list A $replay_q B $valid_n C $capture_n D $settled] $replay_strobe
+gate AND5x1_ASAP7_75t_R $bridge/eco1_replay_and \
+    [list A $replay_q B $valid_n C $capture_n D $settled E $allowed] $replay_strobe
 gate OR2x2_ASAP7_75t_R $bridge/eco1_strobe_or [list A $start_loads B $replay_strobe] $strobe_or
 attach $valid_d_cell [[$valid_start_pin getMTerm] getName] $strobe_or
 
@@ -271,14 +281,34 @@ attach $ack_d_cell [[$ack_capture_pin getMTerm] getName] $capture_ack
 set made [new_net $bridge/access_made]
 gate NAND3x1_ASAP7_75t_R $bridge/eco1_made [list A $valid_n B $capture_n C $ack_n] $made
 
+# Note cfg_ack since the reset start
+set since_d [new_net $bridge/eco1_acknowledged_since_d]
+gate AOI21x1_ASAP7_75t_R $bridge/eco1_acknowledged_since [list A1 $since_n A2 $seen_n B $reset_start] $since_d
+attach $since D $since_d
+
+# Record, keep or drop the replay
+set replay_kept [new_net $bridge/eco1_replay_kept]
 set replay_record [new_net $bridge/eco1_replay_record]
+set replay_keep [new_net $bridge/eco1_replay_keep]
+set replay_hold [new_net $bridge/eco1_replay_hold]
 set replay_next [new_net $bridge/eco1_replay_next]
 set replay_d [new_net $bridge/eco1_replay_d]
-gate OA21x2_ASAP7_75t_R $bridge/eco1_replay_record_gate [list A1 $replay_q A2 $made B $seen_n] $replay_record
-gate AO32x1_ASAP7_75t_R $bridge/eco1_replay_next_gate \
-    [list A1 $reset_start_n A2 $replay_q A3 $capture_n B1 $reset_start B2 $replay_record] $replay_next
+gate AND2x2_ASAP7_75t_R $bridge/eco1_replay_kept_gate [list A $replay_q B $since_n] $replay_kept
+gate OA21x2_ASAP7_75t_R $bridge/eco1_replay_record_gate [list A1 $replay_kept A2 $made B $seen_n] $replay_record
+gate OR2x2_ASAP7_75t_R $bridge/eco1_replay_keep_gate [list A $allowed B $settled_n] $replay_keep
+gate AND3x1_ASAP7_75t_R $bridge/eco1_replay_hold_gate [list A $replay_q B $capture_n C $replay_keep] $replay_hold
+gate AO22x1_ASAP7_75t_R $bridge/eco1_replay_next_gate \
+    [list A1 $reset_start_n A2 $replay_hold B1 $reset_start B2 $replay_record] $replay_next
 gate AND2x2_ASAP7_75t_R $bridge/eco1_replay_clear [list A $replay_next B $cfg_reset_n] $replay_d
 attach $replay D $replay_d
+
+# Load the hold-off with 20
+# Bit 2 of the count is set at the reset start, which release 1.2 loaded
+# with 16.
+set settle_two [find_inst "$bridge/settle_count\\\[2\\\]\$_SDFFE_PP0P_"]
+set settle_two_d [new_net $bridge/eco1_settle_count_2_d]
+gate OR2x2_ASAP7_75t_R $bridge/eco1_settle_load [list A [[$settle_two findITerm D] getNet] B $reset_start] $settle_two_d
+attach $settle_two D $settle_two_d
 
 set taken_record [new_net $bridge/eco1_taken_record]
 set taken_next [new_net $bridge/eco1_taken_next]

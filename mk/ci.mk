@@ -24,14 +24,15 @@ ci-eco1:
 	$(MAKE) --no-print-directory eco1_regs_bridge
 
 # Run the formal proofs and the protocol models
-# Two jobs let the long tag_pairs proof (one thread) run beside the models
-# (four threads). The prove tasks have no bound of their own, so the step is
-# cut off after CI_FORMAL_SECONDS, and a cut-off run fails.
+# Three jobs let the long tag_pairs proof and ECO 1's walk reset rule (one
+# thread each) run beside the models (four threads). The prove tasks have no
+# bound of their own, so the step is cut off after CI_FORMAL_SECONDS, and a
+# cut-off run fails.
 CI_FORMAL_SECONDS ?= 1800
 
-ci-formal:
+ci-formal: ci-eco1
 	@echo "ci: formal proofs and protocol models (limit $(CI_FORMAL_SECONDS) s)"
-	timeout $(CI_FORMAL_SECONDS) $(MAKE) -j 2 cfg_request_rule tag_pairs model
+	timeout $(CI_FORMAL_SECONDS) $(MAKE) -j 3 cfg_request_rule tag_pairs model eco1_rule
 
 # Run the flow through global placement and hold it to the floorplan
 ci-flow: $(PLATFORM)/.done

@@ -151,3 +151,15 @@ eco1_integration_figures:
 	@$(MAKE) --no-print-directory integration_figures FIGURES_RUN=$(ECO1_HANDOFF_RUN) FIGURES_LAYOUT=$(ECO1_DIR) \
 		FIGURES_HANDOFF=$(ECO1_DIR)/handoff FIGURES_CHECKS=$(ECO1_DIR)/checks \
 		FIGURES_SIGNOFF=$(BUILD)/signoff/chinle_ptw_eco1 FIGURES_CHAINS=$(ECO1_DIR)/reports/scan_chains.txt
+
+# Prove the walk reset rule on the patched bridge
+# bmc runs 64 clk_walk edges at the 8:1 clock ratio, cover reaches both
+# outcomes in the window and a replay after a long reset, and stale, which
+# replays an access whose cfg_ack was seen, must fail.
+.PHONY: eco1_rule
+eco1_rule: $(ECO1_DIR)/src.done
+	@rm -rf $(ECO1_DIR)/ack_write_rule && mkdir -p $(ECO1_DIR)/ack_write_rule
+	cd $(ECO1_SRC)/tests/cases && for task in bmc cover stale; do \
+		sby -f ack_write_rule.sby -d $(abspath $(ECO1_DIR))/ack_write_rule/$$task $$task > /dev/null || exit 1; \
+		tail -1 $(abspath $(ECO1_DIR))/ack_write_rule/$$task/status; \
+	done

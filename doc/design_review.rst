@@ -353,7 +353,10 @@ planned name a test or run that does not exist yet.
        Register accesses across a walk reset).
      - ECO 1's patch: the resets run of the top bench (held writes, long
        resets, held reads at 4, 20, 40 and 80 cycles) and the unit bench's
-       walk reset steps, which fail on release 1.2's RTL and pass on 1.3's.
+       walk reset steps, which fail on release 1.2's RTL and pass on 1.3's,
+       and ``make eco1_rule``, a bounded proof of the rule over 64
+       ``clk_walk`` edges, which found a replayed read and a replay across
+       two resets in the first fix.
    * - R4-2
      - serious
      - Two synchronizer stages and a record flop on the nearest chain of

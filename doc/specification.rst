@@ -1003,6 +1003,20 @@ path (``make setup_paths``: slot tag to ``rsp_data``, +5.8 ps at SS). The
 netlist then has 51,257 cells and 5,931.5 um², and fills 50.35% of the
 core.
 
+Release 1.3 changes the register port bridge (Register accesses across a
+walk reset) by a functional ECO, and the frozen RTL stays as it is.
+``eco/eco1_ack_write.patch`` holds the change, and make applies it to a
+copy of the sources in ``build/eco1/src``. ``flow/eco1.tcl`` applies the
+same logic to the routed base layout: it finds each net from a named
+register, places every new cell in filler sites beside its connections,
+puts the five new scan flops on five of the shortest ``clk_walk`` chains,
+routes the changed nets and writes the layout before extraction. It
+repairs hold misses on the extracted layout with the kit's hold cells to a
+margin of 3 ps at SS and FF, and stops on a setup miss. Equivalence of the
+ECO netlist to the synthesized copy, and the base's ports, pins, pin order,
+outline and placement, are held by the sign-off configuration
+``chinle_ptw_eco1``.
+
 Timing budgets
 --------------
 

@@ -324,37 +324,43 @@ puts "eco1: [llength $new_cells] cells created"
 # Map the free sites
 # A site is free where a filler or decap covers it, because the final stage
 # filled every legal site that the base left empty. Each row keeps its
-# stretches of fill and the fillers that make them up.
-set site_width 0
-set fill_runs [dict create]
-set fill_cells [dict create]
+# stretches of fill and the fillers that make them up. The map is made
+# again before hold cells are placed, since each route fills the rows anew.
 set row_of [dict create]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    set y [$box yMin]
-    dict set row_of $y [list [$box xMin] [$box xMax] [$row getOrient] [expr {[$box yMax] - $y}]]
+    dict set row_of [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
     set site_width [[$row getSite] getWidth]
-    dict set fill_runs $y {}
-    dict set fill_cells $y {}
 }
-foreach inst [$block getInsts] {
-    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
-        set box [$inst getBBox]
-        dict lappend fill_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
+
+proc map_fill {} {
+    global block row_of fill_runs fill_cells
+    set fill_runs [dict create]
+    set fill_cells [dict create]
+    foreach y [dict keys $row_of] {
+        dict set fill_runs $y {}
+        dict set fill_cells $y {}
     }
-}
-dict for {y cells} $fill_cells {
-    set runs {}
-    foreach cell [lsort -integer -index 0 $cells] {
-        lassign $cell x0 x1
-        if {[llength $runs] > 0 && [lindex $runs end 1] == $x0} {
-            lset runs end 1 $x1
-        } else {
-            lappend runs [list $x0 $x1]
+    foreach inst [$block getInsts] {
+        if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+            set box [$inst getBBox]
+            dict lappend fill_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
         }
     }
-    dict set fill_runs $y $runs
+    dict for {y cells} $fill_cells {
+        set runs {}
+        foreach cell [lsort -integer -index 0 $cells] {
+            lassign $cell x0 x1
+            if {[llength $runs] > 0 && [lindex $runs end 1] == $x0} {
+                lset runs end 1 $x1
+            } else {
+                lappend runs [list $x0 $x1]
+            }
+        }
+        dict set fill_runs $y $runs
+    }
 }
+map_fill
 
 # Place a cell in the free sites nearest a point
 # One site of fill is kept on each side, so that the new cell's pins stay
@@ -733,55 +739,120 @@ proc time_routed {round} {
 
 # List the end points that miss
 # Setup is timed with scan_en at 0 at SS, and hold with scan_en free at FF
-# and SS.
+# and SS. Each miss carries the instances on its path.
 proc misses {hold_margin} {
     set found {}
     set_case_analysis 0 [get_ports scan_en]
     foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100 \
             -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
-        lappend found setup [get_full_name [get_property $path endpoint]] [get_property $path slack]
+        lappend found setup [get_full_name [get_property $path endpoint]] [get_property $path slack] \
+            [path_instances $path]
     }
     unset_case_analysis [get_ports scan_en]
     foreach corner {fast slow} {
         foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 100 \
                 -endpoint_path_count 1 -slack_max $hold_margin -sort_by_slack] {
-            lappend found hold [get_full_name [get_property $path endpoint]] [get_property $path slack]
+            lappend found hold [get_full_name [get_property $path endpoint]] [get_property $path slack] \
+                [path_instances $path]
         }
     }
     return $found
 }
 
+proc path_instances {path} {
+    set insts {}
+    foreach pin [[$path path] pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && $iterm ne ""} {
+            lappend insts [$iterm getInst]
+        }
+    }
+    return [lsort -unique $insts]
+}
+
+# Tell whether the ECO touched a path
+# A path is touched where it passes a new cell or a net that the ECO
+# rerouted, clock leaves with new sinks included.
+proc touched_path {insts} {
+    global new_cells rerouted
+    foreach inst $insts {
+        if {[lsearch -exact $new_cells $inst] >= 0} {
+            return 1
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [dict exists $rerouted [$net getName]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 # Route, time and repair
-# A hold miss gets kit hold cells at its end pin, sized to the shortfall and
-# placed in free sites beside the pin, and the changed nets are routed again.
-# Setup is not repaired here: a miss stops the script.
+# Only the paths that the ECO touched are repaired. A hold miss gets kit
+# hold cells at its end pin, sized to the shortfall and placed in free
+# sites beside the pin. A setup miss moves the new cells on its path to a
+# faster threshold voltage, which keeps their footprint. The changed nets
+# are routed again after a repair. A miss on an untouched path stops the
+# script if it is below 0.
 set hold_margin 3
 set delays {HB1xp67 17 HB2xp67 25 HB3xp67 33 HB4xp67 42}
 set hold_cells 0
+set swapped 0
 for {set round 1} {1} {incr round} {
     route_changes $round
     time_routed $round
     set found [misses $hold_margin]
-    puts "eco1: round $round, [expr {[llength $found] / 3}] end points below their margin"
-    if {[llength $found] == 0} {
-        break
-    }
-    foreach {check pin slack} $found {
-        puts [format "eco1: %s %s %.1f ps" $check $pin $slack]
-        if {$check eq "setup"} {
-            error "eco1: $pin misses setup by [expr {-$slack}] ps"
+    set repairs {}
+    foreach {check pin slack insts} $found {
+        set touched [touched_path $insts]
+        puts [format "eco1: round %d, %s %s %.1f ps, %s" $round $check $pin $slack \
+            [expr {$touched ? "touched by the ECO" : "not touched"}]]
+        if {$touched} {
+            lappend repairs $check $pin $slack $insts
+        } elseif {$slack < 0} {
+            error "eco1: $pin misses $check by [expr {-$slack}] ps on a path that the ECO did not touch"
         }
     }
-    if {$round == 3} {
-        error "eco1: hold is still missed after three rounds"
+    puts "eco1: round $round, [expr {[llength $repairs] / 4}] touched end points below their margin"
+    if {[llength $repairs] == 0} {
+        break
     }
+    if {$round == 3} {
+        error "eco1: touched end points still miss after three rounds"
+    }
+    map_fill
     set before [instance_names]
     set repaired [dict create]
-    foreach {check pin_name slack} $found {
+    foreach {check pin_name slack insts} $repairs {
         if {[dict exists $repaired $pin_name]} {
             continue
         }
         dict set repaired $pin_name 1
+        if {$check eq "setup"} {
+            set faster 0
+            foreach inst $insts {
+                set master [[$inst getMaster] getName]
+                if {[lsearch -exact $new_cells $inst] < 0
+                        || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} {
+                    continue
+                }
+                set next_master [[ord::get_db] findMaster $stem[dict get {R L L SL} $vt]]
+                $inst swapMaster $next_master
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                        dict set touched [[$iterm getNet] getName] [$iterm getNet]
+                    }
+                }
+                incr swapped
+                incr faster
+            }
+            if {$faster == 0} {
+                error "eco1: $pin_name misses setup and no new cell on its path can be made faster"
+            }
+            continue
+        }
         set shortfall [expr {$hold_margin - $slack}]
         set cells {}
         while {$shortfall > 42} {
@@ -859,6 +930,7 @@ set channel [open $report_dir/eco1.txt w]
 puts $channel "eco1, functional ECO on $pnr_dir/6_final.odb\n"
 puts $channel "cells added         [llength $new_cells]"
 puts $channel "  of them hold      $hold_cells"
+puts $channel "new cells made faster  $swapped"
 puts $channel "base cells moved    $moved"
 puts $channel "base cells resized  $resized"
 puts $channel "base cells removed  $removed"

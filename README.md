@@ -114,7 +114,44 @@ Open, with their figures and causes in `runs/011_hold_cells.rst`:
 |---|---|---|
 | 1.0 | run 8 | none exactly: run 8 was routed at 4d05fc5 and its ECO rounds ran at later commits, the first at an earlier ECO script. Release 1.1 replaces it. |
 | 1.1 | run 10 | 5479209, which gives run 10's figures exactly (+5.3 ps setup at SS, +7.5 ps hold at FF, 57,516 cells, 47.416 mW) |
-| 1.2 | run 12 | bb01ac2, the commit that `make signoff SIGNOFF_FLAGS=--record` and `signoff run --release` passed on; later commits up to the next run change documents only |
+| 1.2 | run 12 | none exactly: bb01ac2 is the commit that `make signoff SIGNOFF_FLAGS=--record` and `signoff run --release` passed on, but a clean build of it matches run 12 only through global route (`runs/013_eco1.rst`). Release 1.3 replaces it. |
+| 1.3 | run 14, ECO 1 on run 13 | {{RELEASE_COMMIT}} |
+
+## Release 1.3
+
+Release 1.3 is run 14: the layout that `flow/eco1.tcl` makes from run 13,
+the base layout that `make` builds from the frozen RTL. Its views in
+`views/` (abstract LEF, early and late Liberty at SS, TT and FF, pin order)
+are written from the ECO layout and held to it by the rebuilt check of
+`signoff/chinle_ptw_eco1.toml`. {{VERDICT}} What changed:
+
+- The register port bridge now follows the rule of *Chinle-PTW interface*
+  across a walk reset of any length: a write whose `cfg_ack` rose before
+  the reset took effect is cleared and never applied again, any other
+  write is applied exactly once after the reset, and a read is never
+  served again once its `cfg_ack` has risen. Release 1.2 applied a held
+  write again and lost a write whose `cfg_req` fell during a long reset
+  (review R4-1).
+- The change is the block's first functional ECO. `rtl/`, `tb/`, the
+  constraints and the base flow stay frozen, and `make` rebuilds the base.
+  `eco/eco1_ack_write.patch` holds the RTL, bench, unit bench and proof
+  changes, which make applies to a copy in `build/eco1/src`, and
+  `flow/eco1.tcl` adds {{CELLS}} cells to the routed base by query, with
+  no base cell moved, resized or removed.
+- Sign-off has two configurations that share
+  `signoff/chinle_ptw.common.toml`: `chinle_ptw` for the base and
+  `chinle_ptw_eco1` for the ECO, with its own design file, `[frozen]`
+  table, faults, goals and the views.
+- The build repeats. The scan restitch freed odb ids in an order that
+  followed memory addresses, and route guides came in a varying order, so
+  two clean builds of release 1.2 parted at detailed routing. Both are
+  fixed, and {{REPEAT}}
+- `make eco1_rule` proves the rule on the bridge for 64 `clk_walk` edges
+  at the 8:1 clock ratio, with every synchronizer's first stage free.
+
+Open items:
+
+{{OPEN}}
 
 ## Release 1.2
 
@@ -159,7 +196,8 @@ You need the installed `signoff` command, which is the project's sign-off,
 and Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog and
 KLayout with the ASAP7 kit of OpenROAD-flow-scripts under `$FLOW_HOME`.
 `make model` needs rumur (Debian package `rumur`), and
-`make cfg_request_rule` and `make tag_pairs` need SymbiYosys (`sby`) with the yices solver. The design has one
+`make cfg_request_rule`, `make tag_pairs` and `make eco1_rule` need SymbiYosys (`sby`) with the yices solver and ABC, and
+the ECO's targets need `patch`. The design has one
 level, so flat timing across a hierarchy does not apply.
 
 ## Building and testing
@@ -168,13 +206,17 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff` on the lock, design, bench, coverage and mutant checks,
-the two formal proofs (`make cfg_request_rule` and `make tag_pairs`) and both
-Murphi models (`make model`), the flow through global placement with the
+It runs `signoff` on the lock, design, bench, coverage and mutant checks
+of both configurations (the ECO's on its patched copy), the ECO's unit
+bench, the three formal proofs (`make cfg_request_rule`, `make tag_pairs`
+and `make eco1_rule`) and both Murphi models (`make model`), the flow through global placement with the
 memory-release and floorplan checks, and `signoff run --early` on the placed
 database. The proofs and models run as two jobs under a 30 minute limit, and
-a proof or model that fails, ends undecided or is cut off fails CI. `.ci/run` installs rsync,
-xvfb, rumur and gcc from Debian's packages where they are missing.
+a proof or model that fails, ends undecided or is cut off fails CI. `signoff run --early` on the
+ECO's synthesized netlist is left out of CI to keep it near 25 minutes; the
+ECO's full sign-off run in `make signoff` checks its constraints on the
+final layout instead. `.ci/run` installs rsync,
+xvfb, rumur, gcc and patch from Debian's packages where they are missing.
 SymbiYosys and yices are not Debian packages, so CI takes them from the
 machine's Yosys installation and stops when one is missing. Other targets:
 
@@ -193,7 +235,14 @@ machine's Yosys installation and stops when one is missing. Other targets:
 | `make setup_paths` | the ten worst setup paths of the final layout at SS |
 | `make cfg_request_rule` | the formal proof of the register port's request rule |
 | `make tag_pairs` | the formal proof that the registered tag comparison of the walk slots equals the comparison of the stored tags |
-| `make signoff` | every stage to GDS and the hand-off views, then `signoff` and the project's own checks (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make signoff` | every stage of the base to GDS, ECO 1 and its hand-off views, then `signoff` on both configurations and the project's own checks on both layouts (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make eco1_src eco1_synth` | the frozen sources copied to `build/eco1/src` with `eco/eco1_ack_write.patch` applied, and their synthesis |
+| `make eco1 eco1_gds` | `flow/eco1.tcl` on `build/pnr/6_final.odb`, giving `build/eco1/6_final.odb`, DEF, netlist, SPEF and GDS |
+| `make eco1_handoff eco1_check_views eco1_update_views` | the hand-off views of the ECO layout, their check, and their copy into `views/` |
+| `make eco1_checks` | the own checks on the ECO layout, and its clk_walk skew and insertion held within 2 ps of the base's |
+| `make eco1_regs_bridge` | the patched register and bridge unit bench |
+| `make eco1_rule` | the bounded proof of the walk reset rule on the patched bridge |
+| `make eco1_integration_figures` | the figure tables of `doc/integration.rst` from the ECO layout |
 | `make model` | both Murphi models (about two minutes) |
 | `make checks` | scan flush through every chain, the four-state reset check in Icarus, the Vt mix, and clock skew and insertion delay |
 | `make power_sources` | the bump feed points for IR analysis, `signoff/chinle_ptw.sources.toml` |

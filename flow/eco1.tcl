@@ -806,10 +806,10 @@ for {set round 1} {1} {incr round} {
     set found [misses $hold_margin]
     set repairs {}
     foreach {check pin slack insts} $found {
-        set touched [touched_path $insts]
+        set on_change [touched_path $insts]
         puts [format "eco1: round %d, %s %s %.1f ps, %s" $round $check $pin $slack \
-            [expr {$touched ? "touched by the ECO" : "not touched"}]]
-        if {$touched} {
+            [expr {$on_change ? "touched by the ECO" : "not touched"}]]
+        if {$on_change} {
             lappend repairs $check $pin $slack $insts
         } elseif {$slack < 0} {
             error "eco1: $pin misses $check by [expr {-$slack}] ps on a path that the ECO did not touch"
@@ -865,7 +865,7 @@ for {set round 1} {1} {incr round} {
                 break
             }
         }
-        set pin [get_pins $pin_name]
+        set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
         set iterm [sta::sta_to_db_pin $pin]
         dict set touched [[$iterm getNet] getName] [$iterm getNet]
         foreach cell $cells {

@@ -871,10 +871,24 @@ for {set round 1} {1} {incr round} {
         foreach cell $cells {
             incr hold_cells
             set name eco1_hold_$hold_cells
+            set existing [instance_names]
             insert_buffer -buffer_cell ${cell}_ASAP7_75t_R -load_pins $pin -buffer_name $name -net_name ${name}_net
-            set inst [$block findInst $name]
+            set inst ""
+            foreach candidate [$block getInsts] {
+                if {![dict exists $existing [$candidate getName]]} {
+                    set inst $candidate
+                }
+            }
+            if {$inst eq ""} {
+                error "eco1: insert_buffer added no cell before $pin_name"
+            }
             lappend new_cells $inst
-            dict set touched ${name}_net [$block findNet ${name}_net]
+            foreach buffer_pin [$inst getITerms] {
+                set net [$buffer_pin getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set touched [$net getName] $net
+                }
+            }
             lassign [location [$iterm getInst]] x y
             place_near $inst $x $y
         }

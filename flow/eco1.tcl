@@ -318,6 +318,22 @@ gate AO32x1_ASAP7_75t_R $bridge/eco1_taken_next_gate \
     [list A1 $reset_start_n A2 $taken_q A3 $request_seen B1 $reset_start B2 $taken_record] $taken_next
 gate AND2x2_ASAP7_75t_R $bridge/eco1_taken_clear [list A $taken_next B $cfg_reset_n] $taken_d
 attach $taken D $taken_d
+# Add the synchronizer to the hierarchy
+# The base keeps the synthesized hierarchy as module instances, and the
+# timer finds a cell under u_cfg_bridge/u_cfg_ack_sync only through one, so
+# a SPEF of the layout would miss the two stages without it.
+set bridge_module ""
+foreach mod_inst [$block getModInsts] {
+    if {[$mod_inst getName] eq $bridge} {
+        set bridge_module [$mod_inst getMaster]
+    }
+}
+if {$bridge_module eq ""} {
+    error "eco1: no module instance $bridge"
+}
+set sync_module [odb::dbModule_create $block "ptw_sync\$chinle_ptw.$bridge.u_cfg_ack_sync"]
+odb::dbModInst_create $bridge_module $sync_module u_cfg_ack_sync
+
 global_connect
 puts "eco1: [llength $new_cells] cells created"
 

@@ -163,3 +163,10 @@ eco1_rule: $(ECO1_DIR)/src.done
 		sby -f ack_write_rule.sby -d $(abspath $(ECO1_DIR))/ack_write_rule/$$task $$task > /dev/null || exit 1; \
 		tail -1 $(abspath $(ECO1_DIR))/ack_write_rule/$$task/status; \
 	done
+
+# Draw the ECO's cells in red over the bridge's corner of the layout
+ECO1_PICTURE ?= runs/images/eco1_run$(ECO1_HANDOFF_RUN).png
+ECO1_CELLS := eco1_|replay_pending|level_taken|acknowledged_since|u_cfg_ack_sync
+.PHONY: eco1_picture
+eco1_picture: $(ECO1_DIR)/6_final.def
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(PLATFORM) $< $(ECO1_PICTURE) '$(ECO1_CELLS)' 0 75 45 113.13

@@ -153,3 +153,25 @@ only from routed runs.
      - 53,514
      - 6,988.8
      - 011_hold_cells.rst
+   * - 13
+     - 126c71c (flow), 8bf14e3 at the release
+     - make signoff from a clean checkout: the repeatable base of release 1.3 (chains freed in name order, guides sorted), SIGNOFF PASS; a second clean build gave the same databases byte for byte
+     - +2.3 (extracted)
+     - 0
+     - +4.0 at FF (extracted)
+     - 0
+     - 0
+     - 53,540
+     - 6,991.2
+     - 013_eco1.rst
+   * - 14
+     - RUN14_COMMIT
+     - ECO 1 on run 13 (flow/eco1.tcl), release 1.3: RUN14_VERDICT
+     - RUN14_SETUP
+     - 0
+     - RUN14_HOLD
+     - 0
+     - 0
+     - RUN14_CELLS
+     - RUN14_AREA
+     - 013_eco1.rst

@@ -7,9 +7,11 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-if len(sys.argv) != 4:
-    sys.exit("usage: layout_picture.py PLATFORM_DIR DEF PNG")
-platform, def_path, png_path = sys.argv[1:]
+if len(sys.argv) not in (4, 5, 9):
+    sys.exit("usage: layout_picture.py PLATFORM_DIR DEF PNG [HIGHLIGHT_REGEX [X0 Y0 X1 Y1]]")
+platform, def_path, png_path = sys.argv[1:4]
+highlight = re.compile(sys.argv[4]) if len(sys.argv) > 4 else None
+window = [float(value) for value in sys.argv[5:9]] if len(sys.argv) == 9 else None
 
 # read cell and macro sizes from the LEF views
 size = {}
@@ -55,7 +57,9 @@ for match in re.finditer(pattern, components):
         width, height = height, width
     if master.startswith(("FILLER", "DECAP")):
         continue
-    if master.startswith("fakeram"):
+    if highlight and highlight.search(name):
+        unit = "highlighted"
+    elif master.startswith("fakeram"):
         unit = "macros"
     elif master.startswith("TAPCELL"):
         unit = "taps"
@@ -82,12 +86,13 @@ palette = ["#1f77b4", "#ff7f0e", "#2ca02c", "#d62728", "#9467bd", "#8c564b", "#e
 fixed_colors = {"macros": "#808080", "taps": "#d0d0d0", "die": "#000000", "u_slots": "#1f77b4",
                 "u_fill": "#8c564b", "u_decode_fill": "#d62728", "u_read": "#bcbd22", "u_lookup": "#e377c2",
                 "u_decode_lookup": "#9467bd", "u_regs": "#000000", "u_cfg_bridge": "#2ca02c",
-                "clock tree": "#ff7f0e", "top level": "#17becf", "resets": "#ffbb78"}
+                "clock tree": "#ff7f0e", "top level": "#17becf", "resets": "#ffbb78",
+                "highlighted": "#ff0000"}
 view = lay.LayoutView()
 view.show_layout(layout, False)
 view.set_config("background-color", "#ffffff")
 view.clear_layers()
-for index, (unit, layer_index) in enumerate(sorted(layer_of.items(), key=lambda item: item[1])):
+for index, (unit, layer_index) in enumerate(sorted(layer_of.items(), key=lambda item: (item[0] == "highlighted", item[1]))):
     node = lay.LayerPropertiesNode()
     node.source = f"{layout.get_info(layer_index).layer}/0"
     color = fixed_colors.get(unit, palette[index % len(palette)])
@@ -98,6 +103,10 @@ for index, (unit, layer_index) in enumerate(sorted(layer_of.items(), key=lambda 
     view.insert_layer(view.end_layers(), node)
     print(f"layout_picture: {unit} {color}")
 view.max_hier()
-view.zoom_fit()
-view.save_image(png_path, 1600, 580)
+if window:
+    view.zoom_box(db.DBox(*window))
+    view.save_image(png_path, 1200, 900)
+else:
+    view.zoom_fit()
+    view.save_image(png_path, 1600, 580)
 print(f"layout_picture: wrote {png_path}")

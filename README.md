@@ -85,28 +85,35 @@ by end point class (*Chinle-PTW specification*, Hold repair). The ECO
 stage (`make eco`, up to three rounds on the routed database) repairs
 the last setup, hold and slew misses.
 
-Open, with their figures and causes in `runs/011_hold_cells.rst`:
+The register port bridge is changed by ECO 1 (release 1.3), with the
+frozen RTL, bench, constraints and base flow left as they are.
 
-- Setup at SS is +5.4 ps. The worst paths are a slot's level select into
-  its own registers, logic depth with 6 to 14% of the delay in wires
-  (`runs/009_clock_tree.rst`).
-- The clk_walk insertion delay is 531.8 ps at SS and 337.5 ps at FF,
-  2.7 ps and 1.0 ps over run 10's, well inside the limits. The tree is
-  built by the same steps on the same placement, and no attempt was made
-  to take the difference back.
-- Hold slack is smaller than in run 10 (+3.3 ps at FF against +7.5 ps),
-  because the hold margins now follow what each class of end point lost
-  to extraction. The ECO repairs to 3 ps on the flow's extraction.
+Open, with their figures and causes in `runs/013_eco1.rst` and
+`runs/011_hold_cells.rst`:
+
+- Setup at SS is +2.3 ps on run 13 and run 14, against ECO 1's target of
+  +4 ps (run 12: +5.4 ps). The path is the base's R2-5 response select
+  (`u_slots/busy[1]` to `u_slots/rsp_data[41]`), which ECO 1 does not
+  touch; the row stands in `signoff/pending`. The base's ECO stage repairs
+  setup by sizing and threshold voltage alone, and no other attempt was
+  made.
+- Hold slack is +4.0 ps at FF (run 13). The ECO repairs to 3 ps on the
+  flow's extraction.
+- The clk_walk insertion delay is 532.9 ps at SS and 337.3 ps at FF on
+  run 13, inside the limits.
 - Only one narrower set of scan link margins was routed, and the leaves
   of a chain are ordered by position, not by clock arrival.
-- Mutant 25 of the sign-off draw survives: it changes the register port
-  only when `cfg_req` rises while `cfg_ack` is still high, which the
-  interface forbids (`make cfg_request_rule` proves the rule).
+- Mutant 25 of the sign-off draw survives (mutant 25 of the ECO's draw
+  too): it changes the register port only when `cfg_req` rises while
+  `cfg_ack` is still high, which the interface forbids
+  (`make cfg_request_rule` proves the rule).
 - Held walks of one tag can fill all 16 slots and hold back requests of
   other tags (`tests/cases/equal_tag_order.rst`).
-- A held, already acknowledged register write across a walk reset is
-  applied again after the reset; the interface does not say whether that
-  counts as in progress, and it is not tested.
+- The walk reset rule is proved only to 64 `clk_walk` edges (walk resets
+  of up to about 48 cycles with the access in flight), and the proof's
+  unbounded engine did not decide. A second walk reset inside the
+  hold-off of the first is covered by the proof alone, not by a bench
+  test.
 
 ## Releases
 
@@ -145,13 +152,13 @@ are written from the ECO layout and held to it by the rebuilt check of
 - The build repeats. The scan restitch freed odb ids in an order that
   followed memory addresses, and route guides came in a varying order, so
   two clean builds of release 1.2 parted at detailed routing. Both are
-  fixed, and {{REPEAT}}
+  fixed, and two clean builds at eight threads gave the same databases, byte for
+  byte, from placement to the final base layout, and the same ECO layout
+  and views (`runs/013_eco1.rst`).
 - `make eco1_rule` proves the rule on the bridge for 64 `clk_walk` edges
   at the 8:1 clock ratio, with every synchronizer's first stage free.
 
-Open items:
-
-{{OPEN}}
+The open items, with their figures, are listed under Status above.
 
 ## Release 1.2
 

@@ -66,7 +66,11 @@ threads on this machine, the release build and a second one:
    5_3_eco.odb    2917d8900f0c2e01431c20e401bf1c7f  both builds (round 2 found nothing and kept round 1)
    6_final.odb    0580d5470d0985177ba61d80da2010f8  both builds
 
-RESULTS_REPEAT
+The release build's ECO layout (run 14) and its views equal those of the
+second build too: ``build/eco1/6_final.odb`` has the same checksum in both,
+and sign-off's rebuilt check held the release build's views to the ones
+committed from the second build (8 of 8 equal).
+
 
 ECO 1
 -----
@@ -141,7 +145,76 @@ Two earlier tries of that trial stopped in the repair on script faults (a
 variable reused for a flag, and ``insert_buffer``, which appends a number
 to the name it is given), which are fixed.
 
-RESULTS_SIGNOFF
+The first release build of the ECO showed two faults, and ECO 1 was run
+again in the same build folder after each fix: the own clock tree check
+found 90 SPEF names it could not place, because the timer finds a cell under
+``u_cfg_bridge/u_cfg_ack_sync`` only through a module instance, which the
+script now adds; and the fault that restores release 1.2's bridge no longer
+applied to the final patch. Without the module instance the hand-off views
+had no parasitics on the synchronizer's nets, and ``cfg_ack``'s arcs at SS
+were 5.4 ps short. The base stages were not run again: ``make signoff
+SIGNOFF_FLAGS=--record`` found them up to date, signed the base off again
+and rebuilt every ECO stage.
+
+.. code-block:: text
+
+   SIGNOFF PASS chinle_ptw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   PASS  frozen       5 of 5 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    7 of 7 items passed
+   PASS  rebuilt      8 of 8 items passed
+   PASS  faults       3 of 3 items passed
+   OPEN  goals        13 of 14 items passed
+           fail setup_slack_func_SS_ns: 0.00232 (at least 0.004) [open: ...]
+   SIGNOFF OPEN chinle_ptw_eco1 (not signed off): 30 passed; open: goals; not applicable: antenna, levels, record
+
+Sign-off's ``[frozen]`` figures: 25 cells added, 0 removed, 0 resized, 0
+moved, 60 nets rerouted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 13 (base)
+     - run 14 (release 1.3)
+   * - cells placed and routed
+     - 53,540
+     - 53,565
+   * - cell area (um2)
+     - 6,991.2
+     - 6,994.9
+   * - setup at SS (ps)
+     - +2.3
+     - +2.3
+   * - hold at SS, TT, FF (ps)
+     - +13.3, +8.6, +4.0
+     - +13.3, +8.6, +4.0
+   * - clk_walk skew, SS and FF (ps)
+     - 78.2, 57.6
+     - 78.2, 57.8
+   * - clk_walk insertion, SS and FF (ps)
+     - 532.9, 337.3
+     - 532.9, 337.5
+   * - IR drop, VDD and VSS
+     - 1.47%, 1.55%
+     - 1.47%, 1.55%
+   * - power, workload (mW)
+     - 47.400
+     - 47.407
+   * - leakage (mW)
+     - 1.3647
+     - 1.3648
+   * - DRC, LVS
+     - clean
+     - clean
+   * - mutants caught
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20 (the ECO copy's draw)
+
+The ECO's clock check held skew and insertion within 2 ps of the base
+(``scripts/compare_clock_tree.sh``), the chains hold 997 or 998 flops on
+``clk_walk`` (7,065 scan flops), and the scan flush passed through all
+eight.
 
 .. image:: images/eco1_run14.png
 
@@ -169,4 +242,15 @@ with ``clk_cfg`` drifting, inside the window of the specification.
 Not checked
 -----------
 
-UNCHECKED
+- ECO 1's setup target of +4 ps is missed at +2.3 ps on a base path that
+  the ECO does not touch; it stands in ``signoff/pending``, so the ECO's
+  configuration is SIGNOFF OPEN and ``signoff run --release`` cannot pass
+  it. No attempt was made on the base's setup.
+- The release build was not one run from an empty folder: its base stages
+  came from the first ``make signoff`` of the commit before the two ECO
+  fixes, which touch no base input, and a second build gave the same base
+  bytes.
+- ``make added_cells`` counts the base layout; on the ECO layout it stops
+  on the 25 ECO cells, whose names it has no cause for.
+- The walk reset rule is proved to 64 edges only. A second walk reset
+  inside the first one's hold-off is covered by the proof alone.

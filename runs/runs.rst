@@ -154,7 +154,7 @@ only from routed runs.
      - 6,988.8
      - 011_hold_cells.rst
    * - 13
-     - 126c71c (flow), 8bf14e3 at the release
+     - 126c71c (flow), 835e450 at the release
      - make signoff from a clean checkout: the repeatable base of release 1.3 (chains freed in name order, guides sorted), SIGNOFF PASS; a second clean build gave the same databases byte for byte
      - +2.3 (extracted)
      - 0
@@ -165,13 +165,13 @@ only from routed runs.
      - 6,991.2
      - 013_eco1.rst
    * - 14
-     - RUN14_COMMIT
-     - ECO 1 on run 13 (flow/eco1.tcl), release 1.3: RUN14_VERDICT
-     - RUN14_SETUP
+     - 32f189d (ECO script), 835e450 at the release
+     - ECO 1 on run 13 (flow/eco1.tcl), release 1.3: SIGNOFF OPEN, one goal open (setup +2.3 ps against the ECO's +4 ps), every other check passed; 25 cells added
+     - +2.3 (extracted)
      - 0
-     - RUN14_HOLD
+     - +4.0 at FF (extracted)
      - 0
      - 0
-     - RUN14_CELLS
-     - RUN14_AREA
+     - 53,565
+     - 6,994.9
      - 013_eco1.rst

@@ -9,54 +9,58 @@ It is one flat block, `chinle_ptw`, on ASAP7 at 800 MHz, with about 50,000
 standard cells and ten SRAM macros (eight fakeram_256x128 data slices and
 two fakeram7_256x34 tag macros).
 
-![Routed layout, cells coloured by unit](runs/images/final_run12.png)
+![Routed layout, cells coloured by unit](runs/images/final_run14.png)
 
-The picture is the routed layout of run 12 without fill: the walk slots in
-blue, the fill path in brown with its decoder in red, the read unit in
-olive, the lookup unit in pink (its line registers in the macro
-channels), the lookup decoder in purple, the registers in black, the
-register-port bridge in green and the clock tree in orange. The L2 port is
-on the north edge, the TLB port on the south edge, and the register port,
-clocks and scan on the west edge.
+The picture is the routed layout of run 14 (release 1.3) without fill:
+the walk slots in blue, the fill path in brown with its decoder in red,
+the read unit in olive, the lookup unit in pink (its line registers in
+the macro channels), the lookup decoder in purple, the registers in
+black, the register-port bridge in green and the clock tree in orange.
+The L2 port is on the north edge, the TLB port on the south edge, and the
+register port, clocks and scan on the west edge.
 
-The block is signed off. Run 12 was built by `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout placed so that `signoff
-lock` compares the lock, and gave SIGNOFF PASS with every project check
-passing: memory release, floorplan and scan targets, scan flush,
-four-state reset, Vt mix, clock tree and the hand-off views
-(`runs/011_hold_cells.rst`). `signoff/pending` is empty.
+Release 1.3 is run 14: ECO 1 on run 13, the base layout that `make`
+builds from the frozen RTL. `make signoff SIGNOFF_FLAGS=--record` gave
+SIGNOFF PASS for the base configuration `chinle_ptw` and SIGNOFF OPEN for
+the ECO's configuration `chinle_ptw_eco1`: every check passes except one
+goal, ECO 1's setup target of +4 ps, which stands in `signoff/pending`
+(+2.3 ps, a base path that the ECO does not touch). Release 1.3 is
+therefore not fully signed off. Every project check passed on both
+layouts: memory release, floorplan and scan targets, scan flush,
+four-state reset, Vt mix, clock tree, the ECO's clock tree against the
+base, and the hand-off views (`runs/013_eco1.rst`).
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_walk period, setup | 1.25 ns, slack at least 0 | +5.4 ps at SS, extracted | run 12 |
-| hold | slack at least 0 | +3.3 ps at FF, +8.0 ps at TT, +12.6 ps at SS | run 12 |
-| hold cells | at most 1,500 and 150 um2, at most 500 on scan inputs | 1,240, 110.9 um2, 388 on scan inputs | run 12 |
-| cells | about 50,000 | 51,257 synthesized, 53,514 placed and routed | run 12 |
-| SLVT share | at most 35% | 4.97% | run 12 |
-| starting utilization | 50% | 50.35% in the frozen outline | run 12 |
-| die outline | 331.344 um x 113.130 um, 37,484.9 um2 | as the limit | run 12 |
-| macro area | 11,980 to 11,995 um2 | 11,986.0 um2 | run 12 |
-| router markers | 0 | 0 | run 12 |
-| static IR drop, bump fed | at most 2% | 1.47% on VDD, 1.55% on VSS (10.9 mV) | run 12 |
-| power, workload | | 47.4 mW, of which 1.36 mW leakage | run 12 |
-| clk_walk register skew, SS and FF | at most 125 ps | 75.8 ps, 57.3 ps | run 12 |
-| clk_walk insertion delay | at most 600 ps (SS), 400 ps (FF) | 531.8 ps, 337.5 ps | run 12 |
-| macro clock offset, SS and FF | 60 ps +- 20, 38 ps +- 20 | 54.8 to 72.8 ps, 32.9 to 50.8 ps | run 12 |
-| DRC and LVS | clean | clean | run 12 |
-| coverage | 90% of lines and branches | 100% and 100% | run 12 |
-| mutants | 85% and 70% caught | 29 of 30, 20 of 20 | run 12 |
+| clk_walk period, setup | 1.25 ns, slack at least 0 (ECO 1: at least +4 ps) | +2.3 ps at SS, extracted; ECO 1's +4 ps is open | runs 13 and 14 |
+| hold | slack at least 0 | +4.0 ps at FF, +8.6 ps at TT, +13.3 ps at SS | run 14 |
+| ECO 1 cells | at most 60, hold cells included; no base cell moved or removed | 25 added, none moved, resized or removed | run 14 |
+| hold cells | at most 1,500 and 150 um2, at most 500 on scan inputs | 1,266, 113.1 um2, 389 on scan inputs; ECO 1 added none | run 13 |
+| cells | about 50,000 | 51,274 synthesized (ECO 1 copy), 53,565 placed and routed | run 14 |
+| SLVT share | at most 35% | 4.97% | run 14 |
+| starting utilization | 50% | 50.35% in the frozen outline | run 13 |
+| die outline | 331.344 um x 113.130 um, 37,484.9 um2 | as the limit | run 14 |
+| macro area | 11,980 to 11,995 um2 | 11,986.0 um2 | run 14 |
+| router markers | 0 | 0 | run 14 |
+| static IR drop, bump fed | at most 2% | 1.47% on VDD, 1.55% on VSS (10.9 mV) | run 14 |
+| power, workload | | 47.4 mW, of which 1.36 mW leakage | run 14 |
+| clk_walk register skew, SS and FF | at most 125 ps, ECO 1 within 2 ps of the base | 78.2 ps, 57.8 ps (run 13: 78.2 ps, 57.6 ps) | run 14 |
+| clk_walk insertion delay | at most 600 ps (SS), 400 ps (FF), ECO 1 within 2 ps of the base | 532.9 ps, 337.5 ps (run 13: 532.9 ps, 337.3 ps) | run 14 |
+| scan | chains within one flop, every scan flop on a chain, flush through all eight | 997 to 998 flops on clk_walk, 80 on clk_cfg, 7,065 flops, flush passed | run 14 |
+| DRC and LVS | clean | clean | run 14 |
+| coverage | 90% of lines and branches | 100% and 100% | ECO 1 copy |
+| mutants | 85% and 70% caught | 29 of 30, 20 of 20 | ECO 1 copy |
 | hit latency | at most 5 cycles | 5 | bench, workload run |
 | fill wake | at most 1 cycle | 1 | bench, workload run |
 | lookups per cycle | at least 0.95 | 1.000 | bench, workload run |
 | fill cycles per line | at most 2.0 | 2.000 | bench, workload run |
 
-The figures come from run 12, built from commit 364f8b9 from the clock
-tree stage on, on the placement that the same inputs give; the commits
-after it up to the release touch no input of the flow's stages
-(`runs/011_hold_cells.rst`). `runs/runs.rst` has every run, and
-`runs/signoff.csv` the recorded sign-off figures.
+The figures come from the release build: `make signoff
+SIGNOFF_FLAGS=--record` of a clean checkout at eight threads
+(`runs/013_eco1.rst`). `runs/runs.rst` has every run, and
+`runs/signoff.csv` the recorded sign-off figures of both configurations.
 
 ## Status
 
@@ -130,7 +134,9 @@ Release 1.3 is run 14: the layout that `flow/eco1.tcl` makes from run 13,
 the base layout that `make` builds from the frozen RTL. Its views in
 `views/` (abstract LEF, early and late Liberty at SS, TT and FF, pin order)
 are written from the ECO layout and held to it by the rebuilt check of
-`signoff/chinle_ptw_eco1.toml`. {{VERDICT}} What changed:
+`signoff/chinle_ptw_eco1.toml`. `make signoff` gave SIGNOFF PASS for `chinle_ptw`
+and SIGNOFF OPEN for `chinle_ptw_eco1`, whose one open item is the ECO's
+setup target (Status above). What changed:
 
 - The register port bridge now follows the rule of *Chinle-PTW interface*
   across a walk reset of any length: a write whose `cfg_ack` rose before
@@ -143,7 +149,7 @@ are written from the ECO layout and held to it by the rebuilt check of
   constraints and the base flow stay frozen, and `make` rebuilds the base.
   `eco/eco1_ack_write.patch` holds the RTL, bench, unit bench and proof
   changes, which make applies to a copy in `build/eco1/src`, and
-  `flow/eco1.tcl` adds {{CELLS}} cells to the routed base by query, with
+  `flow/eco1.tcl` adds 25 cells to the routed base by query, with
   no base cell moved, resized or removed.
 - Sign-off has two configurations that share
   `signoff/chinle_ptw.common.toml`: `chinle_ptw` for the base and

@@ -168,6 +168,16 @@ and rebuilt every ECO stage.
            fail setup_slack_func_SS_ns: 0.00232 (at least 0.004) [open: ...]
    SIGNOFF OPEN chinle_ptw_eco1 (not signed off): 30 passed; open: goals; not applicable: antenna, levels, record
 
+With the records committed (a3369a9), ``signoff run --release`` gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS chinle_ptw: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   FAIL  goals        13 of 14 items passed, 0 s
+   SIGNOFF FAIL chinle_ptw_eco1 (not signed off): 31 passed; failed: goals; not applicable: antenna, levels
+
+``.ci/run`` passed on a fresh clone of a3369a9 with an empty HOME.
+
 Sign-off's ``[frozen]`` figures: 25 cells added, 0 removed, 0 resized, 0
 moved, 60 nets rerouted.
 

@@ -126,7 +126,7 @@ Open, with their figures and causes in `runs/013_eco1.rst` and
 | 1.0 | run 8 | none exactly: run 8 was routed at 4d05fc5 and its ECO rounds ran at later commits, the first at an earlier ECO script. Release 1.1 replaces it. |
 | 1.1 | run 10 | 5479209, which gives run 10's figures exactly (+5.3 ps setup at SS, +7.5 ps hold at FF, 57,516 cells, 47.416 mW) |
 | 1.2 | run 12 | none exactly: bb01ac2 is the commit that `make signoff SIGNOFF_FLAGS=--record` and `signoff run --release` passed on, but a clean build of it matches run 12 only through global route (`runs/013_eco1.rst`). Release 1.3 replaces it. |
-| 1.3 | run 14, ECO 1 on run 13 | {{RELEASE_COMMIT}} |
+| 1.3 | run 14, ECO 1 on run 13 | a3369a9: its flow and patch are those that `make signoff SIGNOFF_FLAGS=--record` ran (SIGNOFF PASS for `chinle_ptw`, SIGNOFF OPEN for `chinle_ptw_eco1`), and it holds that run's records; two clean builds give the same layouts and views (`runs/013_eco1.rst`). Later commits change documents only. |
 
 ## Release 1.3
 
@@ -136,7 +136,10 @@ the base layout that `make` builds from the frozen RTL. Its views in
 are written from the ECO layout and held to it by the rebuilt check of
 `signoff/chinle_ptw_eco1.toml`. `make signoff` gave SIGNOFF PASS for `chinle_ptw`
 and SIGNOFF OPEN for `chinle_ptw_eco1`, whose one open item is the ECO's
-setup target (Status above). What changed:
+setup target (Status above). On a3369a9, `signoff run --release` gave
+SIGNOFF PASS for `chinle_ptw` (30 checks, record included) and SIGNOFF
+FAIL for `chinle_ptw_eco1` on that goal alone (31 checks passed, record and
+rebuilt included), since the release bar allows nothing open. What changed:
 
 - The register port bridge now follows the rule of *Chinle-PTW interface*
   across a walk reset of any length: a write whose `cfg_ack` rose before

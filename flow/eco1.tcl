@@ -181,7 +181,9 @@ acknowledge D at [$ack_d_cell getName]"
 
 # Create the cells
 # New nets and cells take the bridge's prefix. The registers keep the names
-# that synthesis gives the patched RTL, so that equivalence pairs them.
+# that synthesis gives the patched RTL, so that equivalence pairs them. Each
+# new cell carries an eco_stage property naming the ECO, which make
+# added_cells reads; its hold cells carry hold_stage instead.
 global_route -start_incremental
 set new_cells {}
 set touched [dict create]
@@ -193,6 +195,7 @@ proc new_cell {master name} {
         error "eco1: no master $master"
     }
     set inst [odb::dbInst_create [ord::get_db_block] $lib_master $name]
+    odb::dbStringProperty_create $inst eco_stage eco1
     lappend new_cells $inst
     return $inst
 }
@@ -913,11 +916,108 @@ for {set round 1} {1} {incr round} {
     global_connect
 }
 
+# Meet the setup target on the base's own paths
+# ECO 1's target is +4 ps of setup at SS. The repeatable base ends below it
+# on a path of its own that no new cell touches, so the repair above leaves
+# it. Each end point below the target, with 1 ps of margin, gets one
+# combinational base cell of its worst path moved to a faster threshold
+# voltage in place, nearest the end point first: the footprint, pins and
+# wires stay, so nothing is routed again and the routed database takes the
+# swap as it is. A swap that does not raise the end point's slack, or that
+# brings hold below its margin at either corner with scan_en free, is
+# undone. Hold cells and registers are never swapped. The script stops when
+# an end point is still below the target and no cell of its path helps.
+set setup_target 5.0
+set base_swaps {}
+proc worst_slack {delay scene} {
+    set path [lindex [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack] 0]
+    if {$path eq ""} {
+        error "eco1: no $delay path at the $scene corner"
+    }
+    return [get_property $path slack]
+}
+proc worst_hold {} {
+    unset_case_analysis [get_ports scan_en]
+    set worst [expr {min([worst_slack min fast], [worst_slack min slow])}]
+    set_case_analysis 0 [get_ports scan_en]
+    return $worst
+}
+set_case_analysis 0 [get_ports scan_en]
+set hold_before [worst_hold]
+set setup_before [worst_slack max slow]
+puts [format "eco1: setup target step, setup %.2f ps at SS, hold %.2f ps" $setup_before $hold_before]
+for {set step 1} {1} {incr step} {
+    set path [lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack] 0]
+    set slack [get_property $path slack]
+    if {$slack >= $setup_target} {
+        break
+    }
+    if {$step > 20} {
+        error "eco1: setup is still below the target after 20 swaps"
+    }
+    set end_pin [get_property $path endpoint]
+    set end_name [get_full_name $end_pin]
+    set candidates {}
+    foreach pin [lrange [[$path path] pins] 1 end] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} {
+            break
+        }
+        set master [[$inst getMaster] getName]
+        if {![$iterm isOutputSignal] || [lsearch -exact $new_cells $inst] >= 0 || [regexp {^HB} $master]
+                || [regexp {(^|/)hold\d+$} [$inst getName]]
+                || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} {
+            continue
+        }
+        lappend candidates $inst [[ord::get_db] findMaster $stem[dict get {R L L SL} $vt]]
+    }
+    set swapped_here 0
+    foreach {inst faster} $candidates {
+        set master [$inst getMaster]
+        $inst swapMaster $faster
+        set after [get_property [lindex [find_timing_paths -path_delay max -scenes slow -to $end_pin] 0] slack]
+        set hold_after [worst_hold]
+        if {$after > $slack && $hold_after >= min($hold_margin, $hold_before)} {
+            puts [format "eco1: %s from %s to %s, %s %.2f to %.2f ps, hold %.2f ps" [$inst getName] \
+                [$master getName] [$faster getName] $end_name $slack $after $hold_after]
+            lappend base_swaps [list [$inst getName] [$master getName] [$faster getName] $end_name $slack $after]
+            set swapped_here 1
+            break
+        }
+        puts [format "eco1: %s to %s undone, %s %.2f to %.2f ps, hold %.2f ps" [$inst getName] \
+            [$faster getName] $end_name $slack $after $hold_after]
+        $inst swapMaster $master
+    }
+    if {!$swapped_here} {
+        error "eco1: $end_name is [format %.2f $slack] ps, below the setup target, and no base cell of its path helps"
+    }
+}
+set setup_after [worst_slack max slow]
+set hold_after [worst_hold]
+unset_case_analysis [get_ports scan_en]
+puts [format "eco1: setup target step done, %d base cells swapped, setup %.2f ps at SS, hold %.2f ps" \
+    [llength $base_swaps] $setup_after $hold_after]
+
 # Write the layout
 # The database is written before extraction, which drops the router's
 # patches, as the final stage does.
+set swap_script ""
+foreach swap $base_swaps {
+    lassign $swap name from to
+    append swap_script [format {
+        set inst [[ord::get_db_block] findInst {%s}]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne {%s}} {
+            error "eco1: %s is not the %s that the swap starts from"
+        }
+        $inst swapMaster [[ord::get_db] findMaster {%s}]} $name $from $name $from $to]
+}
 lassign [run_session eco1_write [subst -nocommands {
     read_db $eco_dir/eco1_routed.odb
+    $swap_script
     write_db $eco_dir/6_final.odb
     write_def $eco_dir/6_final.def
     set physical_only {}
@@ -936,13 +1036,22 @@ if {$failed} {
 file copy -force $eco_dir/eco1_routed.spef $eco_dir/6_final.spef
 
 # Check that the base cells kept their places and sizes
+# Only the setup target step's swaps may change a base cell's master.
 set moved 0
 set resized 0
 set removed 0
+set swap_masters [dict create]
+foreach swap $base_swaps {
+    dict set swap_masters [lindex $swap 0] [lindex $swap 2]
+}
 dict for {name master} $base_masters {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         incr removed
+    } elseif {[dict exists $swap_masters $name] && [[$inst getMaster] getName] eq [dict get $swap_masters $name]} {
+        if {[$inst getLocation] ne [dict get $base_locations $name]} {
+            incr moved
+        }
     } elseif {[[$inst getMaster] getName] ne $master} {
         incr resized
     } elseif {[$inst getLocation] ne [dict get $base_locations $name]} {
@@ -962,7 +1071,8 @@ puts $channel "cells added         [llength $new_cells]"
 puts $channel "  of them hold      $hold_cells"
 puts $channel "new cells made faster  $swapped"
 puts $channel "base cells moved    $moved"
-puts $channel "base cells resized  $resized"
+puts $channel "base cells resized  $resized, besides the setup target's swaps"
+puts $channel "base cells swapped for the setup target  [llength $base_swaps]"
 puts $channel "base cells removed  $removed"
 puts $channel "fillers removed     $fillers_removed"
 puts $channel "nets rerouted       [dict size $rerouted]"
@@ -970,6 +1080,11 @@ puts $channel "routing rounds      $round\n"
 puts $channel "new flops on the chains"
 foreach item $stitched {
     puts $channel [format "  %s on chain %d behind %s, leaf %s, %.1f um away" {*}$item]
+}
+puts $channel [format "\nsetup target step: setup %.2f ps at SS before, %.2f after; hold %.2f ps before, %.2f after" \
+    $setup_before $setup_after $hold_before $hold_after]
+foreach swap $base_swaps {
+    puts $channel [format "  %s from %s to %s, %s %.2f to %.2f ps" {*}$swap]
 }
 puts $channel "\nnew cells"
 foreach inst $new_cells {

@@ -8,7 +8,7 @@ ECO1_PATCH := eco/eco1_ack_write.patch
 ECO1_EXTRA_PATCH ?=
 ECO1_SOURCES := $(shell find rtl tb tests model -type f | LC_ALL=C sort)
 # The run of record of the ECO layout, named in the head of its views
-ECO1_HANDOFF_RUN ?= 14
+ECO1_HANDOFF_RUN ?= 15
 
 .PHONY: eco1_src eco1_synth eco1 eco1_gds eco1_handoff eco1_check_views eco1_update_views eco1_checks eco1_regs_bridge
 

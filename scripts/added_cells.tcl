@@ -71,6 +71,22 @@ if {[llength $bad_marks] > 0} {
 }
 puts "added_cells: [dict size $marks(before)] cells marked hold_stage before, [dict size $marks(after)] after"
 
+# Read the ECO marks
+# A functional ECO gives each cell that it adds for its logic an eco_stage
+# property naming the ECO. An empty mark stops the count.
+set eco_marks [dict create]
+foreach inst [$after getInsts] {
+    set property [odb::dbStringProperty_find $inst eco_stage]
+    if {$property eq "NULL"} {
+        continue
+    }
+    if {[string trim [$property getValue]] eq ""} {
+        fail "[$inst getName] carries an empty eco_stage"
+    }
+    dict set eco_marks [$inst getName] [$property getValue]
+}
+puts "added_cells: [dict size $eco_marks] cells marked eco_stage after"
+
 # Name the hold stage of a cell
 # The kit's HB cells are kept for hold repair alone, so every HB cell is a
 # hold cell. Databases from before the mark carry only the cell names. A cell
@@ -156,6 +172,7 @@ set causes {
     design_repair  "repair_design buffers (signal nets)"
     setup_buffer   "repair_timing -setup buffers"
     setup_clone    "repair_timing -setup clones"
+    eco_cell       "functional ECO cells (eco_stage property)"
     hold           "hold buffers and delay cells, every stage"
     fill           "filler_placement fill and decaps"
     tap            "tap and end cells"
@@ -174,7 +191,9 @@ dict for {name master} $masters(after) {
     }
     set inst [$after findInst $name]
     set stage [hold_stage $name $master]
-    if {$stage ne ""} {
+    if {[dict exists $eco_marks $name] && $stage eq ""} {
+        set key eco_cell
+    } elseif {$stage ne ""} {
         set key hold
         lappend hold_cells [list $inst $stage [area $master] 0]
     } else {

@@ -1010,9 +1010,20 @@ copy of the sources in ``build/eco1/src``. ``flow/eco1.tcl`` applies the
 same logic to the routed base layout: it finds each net from a named
 register, places every new cell in filler sites beside its connections,
 puts the five new scan flops on five of the shortest ``clk_walk`` chains,
-routes the changed nets and writes the layout before extraction. It
-repairs hold misses on the extracted layout with the kit's hold cells to a
-margin of 3 ps at SS and FF, and stops on a setup miss. Equivalence of the
+routes the changed nets and writes the layout before extraction. On the
+paths that it touched, it repairs hold misses on the extracted layout with
+the kit's hold cells to a margin of 3 ps at SS and FF, and setup misses by
+moving new cells to a faster threshold voltage; a miss below 0 on a path
+that it did not touch stops it. ECO 1's setup target, +4 ps at SS, is
+met on the base's own paths by a last step: each end point below +5 ps
+gets one combinational base cell of its worst path moved to a faster
+threshold voltage in place, nearest the end point first, and a swap that
+does not raise the end point's slack or brings hold below 3 ps is undone.
+Hold cells and registers are not swapped. The swap keeps the footprint,
+pins and wires, so the routed layout takes it without routing, and the
+cell counts as resized, not moved. On run 13 this step swaps one cell,
+``u_slots/_45746_`` (AOI22x1 from RVT to LVT) on the R2-5 response
+select, in run 15. Equivalence of the
 ECO netlist to the synthesized copy, and the base's ports, pins, pin order,
 outline and placement, are held by the sign-off configuration
 ``chinle_ptw_eco1``.

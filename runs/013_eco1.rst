@@ -255,7 +255,9 @@ Not checked
 - ECO 1's setup target of +4 ps is missed at +2.3 ps on a base path that
   the ECO does not touch; it stands in ``signoff/pending``, so the ECO's
   configuration is SIGNOFF OPEN and ``signoff run --release`` cannot pass
-  it. No attempt was made on the base's setup.
+  it. No attempt was made on the base's setup. Run 15 meets the
+  target by a threshold-voltage swap of one base cell
+  (``runs/015_release_1_3.rst``).
 - The release build was not one run from an empty folder: its base stages
   came from the first ``make signoff`` of the commit before the two ECO
   fixes, which touch no base input, and a second build gave the same base

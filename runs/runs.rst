@@ -175,3 +175,14 @@ only from routed runs.
      - 53,565
      - 6,994.9
      - 013_eco1.rst
+   * - 15
+     - 9dc7f22
+     - make signoff from a clean checkout with an empty build folder: ECO 1 on run 13 with the setup target step (one base cell moved from RVT to LVT in place), release 1.3; SIGNOFF PASS for both configurations, the base equal to run 13 byte for byte
+     - +6.8 (extracted)
+     - 0
+     - +4.0 at FF (extracted)
+     - 0
+     - 0
+     - 53,565
+     - 6,994.9
+     - 015_release_1_3.rst

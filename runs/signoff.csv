@@ -29,7 +29,7 @@ chinle_ptw_eco1,hold_slack_ns,0.003963
 chinle_ptw_eco1,max_delays_ns,1.25
 chinle_ptw_eco1,period_ns,1.25
 chinle_ptw_eco1,power_mw,47.4072
-chinle_ptw_eco1,setup_slack_ns,0.00232
+chinle_ptw_eco1,setup_slack_ns,0.006781
 chinle_ptw_eco1,synth_cells,51274
 chinle_ptw_eco1,timed_endpoints,31048
 chinle_ptw_eco1,wire_length_um,496263

@@ -9,9 +9,9 @@ It is one flat block, `chinle_ptw`, on ASAP7 at 800 MHz, with about 50,000
 standard cells and ten SRAM macros (eight fakeram_256x128 data slices and
 two fakeram7_256x34 tag macros).
 
-![Routed layout, cells coloured by unit](runs/images/final_run14.png)
+![Routed layout, cells coloured by unit](runs/images/final_run15.png)
 
-The picture is the routed layout of run 14 (release 1.3) without fill:
+The picture is the routed layout of run 15 (release 1.3) without fill:
 the walk slots in blue, the fill path in brown with its decoder in red,
 the read unit in olive, the lookup unit in pink (its line registers in
 the macro channels), the lookup decoder in purple, the registers in
@@ -19,37 +19,36 @@ black, the register-port bridge in green and the clock tree in orange.
 The L2 port is on the north edge, the TLB port on the south edge, and the
 register port, clocks and scan on the west edge.
 
-Release 1.3 is run 14: ECO 1 on run 13, the base layout that `make`
-builds from the frozen RTL. `make signoff SIGNOFF_FLAGS=--record` gave
-SIGNOFF PASS for the base configuration `chinle_ptw` and SIGNOFF OPEN for
-the ECO's configuration `chinle_ptw_eco1`: every check passes except one
-goal, ECO 1's setup target of +4 ps, which stands in `signoff/pending`
-(+2.3 ps, a base path that the ECO does not touch). Release 1.3 is
-therefore not fully signed off. Every project check passed on both
-layouts: memory release, floorplan and scan targets, scan flush,
-four-state reset, Vt mix, clock tree, the ECO's clock tree against the
-base, and the hand-off views (`runs/013_eco1.rst`).
+Release 1.3 is run 15: ECO 1 on run 13, the base layout that `make`
+builds from the frozen RTL. `make signoff SIGNOFF_FLAGS=--record`, run
+from a clean checkout with an empty build folder, gave SIGNOFF PASS for
+the base configuration `chinle_ptw` and for the ECO's configuration
+`chinle_ptw_eco1`, and `signoff run --release` passed both. Every
+project check passed on both layouts: memory release, floorplan and
+scan targets, scan flush, four-state reset, Vt mix, clock tree, the ECO's
+clock tree against the base, and the hand-off views
+(`runs/015_release_1_3.rst`).
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_walk period, setup | 1.25 ns, slack at least 0 (ECO 1: at least +4 ps) | +2.3 ps at SS, extracted; ECO 1's +4 ps is open | runs 13 and 14 |
-| hold | slack at least 0 | +4.0 ps at FF, +8.6 ps at TT, +13.3 ps at SS | run 14 |
-| ECO 1 cells | at most 60, hold cells included; no base cell moved or removed | 25 added, none moved, resized or removed | run 14 |
+| clk_walk period, setup | 1.25 ns, slack at least 0 (ECO 1: at least +4 ps) | +6.8 ps at SS, extracted (run 13, the base: +2.3 ps) | run 15 |
+| hold | slack at least 0 | +4.0 ps at FF, +8.6 ps at TT, +13.3 ps at SS | run 15 |
+| ECO 1 cells | at most 60, hold cells included; no base cell moved or removed | 25 added, none moved or removed, one resized in place (threshold voltage, for the setup target) | run 15 |
 | hold cells | at most 1,500 and 150 um2, at most 500 on scan inputs | 1,266, 113.1 um2, 389 on scan inputs; ECO 1 added none | run 13 |
-| cells | about 50,000 | 51,274 synthesized (ECO 1 copy), 53,565 placed and routed | run 14 |
-| SLVT share | at most 35% | 4.97% | run 14 |
+| cells | about 50,000 | 51,274 synthesized (ECO 1 copy), 53,565 placed and routed | run 15 |
+| SLVT share | at most 35% | 4.97% | run 15 |
 | starting utilization | 50% | 50.35% in the frozen outline | run 13 |
-| die outline | 331.344 um x 113.130 um, 37,484.9 um2 | as the limit | run 14 |
-| macro area | 11,980 to 11,995 um2 | 11,986.0 um2 | run 14 |
-| router markers | 0 | 0 | run 14 |
-| static IR drop, bump fed | at most 2% | 1.47% on VDD, 1.55% on VSS (10.9 mV) | run 14 |
-| power, workload | | 47.4 mW, of which 1.36 mW leakage | run 14 |
-| clk_walk register skew, SS and FF | at most 125 ps, ECO 1 within 2 ps of the base | 78.2 ps, 57.8 ps (run 13: 78.2 ps, 57.6 ps) | run 14 |
-| clk_walk insertion delay | at most 600 ps (SS), 400 ps (FF), ECO 1 within 2 ps of the base | 532.9 ps, 337.5 ps (run 13: 532.9 ps, 337.3 ps) | run 14 |
-| scan | chains within one flop, every scan flop on a chain, flush through all eight | 997 to 998 flops on clk_walk, 80 on clk_cfg, 7,065 flops, flush passed | run 14 |
-| DRC and LVS | clean | clean | run 14 |
+| die outline | 331.344 um x 113.130 um, 37,484.9 um2 | as the limit | run 15 |
+| macro area | 11,980 to 11,995 um2 | 11,986.0 um2 | run 15 |
+| router markers | 0 | 0 | run 15 |
+| static IR drop, bump fed | at most 2% | 1.47% on VDD, 1.55% on VSS (10.9 mV) | run 15 |
+| power, workload | | 47.4 mW, of which 1.36 mW leakage | run 15 |
+| clk_walk register skew, SS and FF | at most 125 ps, ECO 1 within 2 ps of the base | 78.2 ps, 57.8 ps (run 13: 78.2 ps, 57.6 ps) | run 15 |
+| clk_walk insertion delay | at most 600 ps (SS), 400 ps (FF), ECO 1 within 2 ps of the base | 532.9 ps, 337.5 ps (run 13: 532.9 ps, 337.3 ps) | run 15 |
+| scan | chains within one flop, every scan flop on a chain, flush through all eight | 997 to 998 flops on clk_walk, 80 on clk_cfg, 7,065 flops, flush passed | run 15 |
+| DRC and LVS | clean | clean | run 15 |
 | coverage | 90% of lines and branches | 100% and 100% | ECO 1 copy |
 | mutants | 85% and 70% caught | 29 of 30, 20 of 20 | ECO 1 copy |
 | hit latency | at most 5 cycles | 5 | bench, workload run |
@@ -58,8 +57,8 @@ base, and the hand-off views (`runs/013_eco1.rst`).
 | fill cycles per line | at most 2.0 | 2.000 | bench, workload run |
 
 The figures come from the release build: `make signoff
-SIGNOFF_FLAGS=--record` of a clean checkout at eight threads
-(`runs/013_eco1.rst`). `runs/runs.rst` has every run, and
+SIGNOFF_FLAGS=--record` of a clean checkout with an empty build folder at
+eight threads (`runs/015_release_1_3.rst`). `runs/runs.rst` has every run, and
 `runs/signoff.csv` the recorded sign-off figures of both configurations.
 
 ## Status
@@ -92,15 +91,14 @@ the last setup, hold and slew misses.
 The register port bridge is changed by ECO 1 (release 1.3), with the
 frozen RTL, bench, constraints and base flow left as they are.
 
-Open, with their figures and causes in `runs/013_eco1.rst` and
-`runs/011_hold_cells.rst`:
+Open, with their figures and causes in `runs/015_release_1_3.rst`,
+`runs/013_eco1.rst` and `runs/011_hold_cells.rst`:
 
-- Setup at SS is +2.3 ps on run 13 and run 14, against ECO 1's target of
-  +4 ps (run 12: +5.4 ps). The path is the base's R2-5 response select
-  (`u_slots/busy[1]` to `u_slots/rsp_data[41]`), which ECO 1 does not
-  touch; the row stands in `signoff/pending`. The base's ECO stage repairs
-  setup by sizing and threshold voltage alone, and no other attempt was
-  made.
+- Setup at SS is +2.3 ps on run 13, the base, whose flow is frozen. ECO
+  1 meets its +4 ps target (+6.8 ps on run 15) by moving one base cell of
+  that path, `u_slots/_45746_` on the R2-5 response select, from RVT to
+  LVT in place. That goes beyond the touched paths that the ECO repairs
+  otherwise; the cell is resized, not moved or removed.
 - Hold slack is +4.0 ps at FF (run 13). The ECO repairs to 3 ps on the
   flow's extraction.
 - The clk_walk insertion delay is 532.9 ps at SS and 337.3 ps at FF on
@@ -118,6 +116,8 @@ Open, with their figures and causes in `runs/013_eco1.rst` and
   unbounded engine did not decide. A second walk reset inside the
   hold-off of the first is covered by the proof alone, not by a bench
   test.
+- The check_views input excess is 0.9 ps against its 1 ps tolerance
+  (run 15).
 
 ## Releases
 
@@ -126,20 +126,20 @@ Open, with their figures and causes in `runs/013_eco1.rst` and
 | 1.0 | run 8 | none exactly: run 8 was routed at 4d05fc5 and its ECO rounds ran at later commits, the first at an earlier ECO script. Release 1.1 replaces it. |
 | 1.1 | run 10 | 5479209, which gives run 10's figures exactly (+5.3 ps setup at SS, +7.5 ps hold at FF, 57,516 cells, 47.416 mW) |
 | 1.2 | run 12 | none exactly: bb01ac2 is the commit that `make signoff SIGNOFF_FLAGS=--record` and `signoff run --release` passed on, but a clean build of it matches run 12 only through global route (`runs/013_eco1.rst`). Release 1.3 replaces it. |
-| 1.3 | run 14, ECO 1 on run 13 | a3369a9: its flow and patch are those that `make signoff SIGNOFF_FLAGS=--record` ran (SIGNOFF PASS for `chinle_ptw`, SIGNOFF OPEN for `chinle_ptw_eco1`), and it holds that run's records; two clean builds give the same layouts and views (`runs/013_eco1.rst`). Later commits change documents only. |
+| 1.3 | run 15, ECO 1 on run 13 | @RECORDS@: its flow, patch and views are those of 9dc7f22, on which `make signoff SIGNOFF_FLAGS=--record` ran from a clean checkout with an empty build folder (SIGNOFF PASS for both configurations), and it holds that run's records (`runs/015_release_1_3.rst`). Later commits change documents only. a3369a9 (run 14) was a candidate that missed the ECO's setup target. |
 
 ## Release 1.3
 
-Release 1.3 is run 14: the layout that `flow/eco1.tcl` makes from run 13,
+Release 1.3 is run 15: the layout that `flow/eco1.tcl` makes from run 13,
 the base layout that `make` builds from the frozen RTL. Its views in
 `views/` (abstract LEF, early and late Liberty at SS, TT and FF, pin order)
 are written from the ECO layout and held to it by the rebuilt check of
-`signoff/chinle_ptw_eco1.toml`. `make signoff` gave SIGNOFF PASS for `chinle_ptw`
-and SIGNOFF OPEN for `chinle_ptw_eco1`, whose one open item is the ECO's
-setup target (Status above). On a3369a9, `signoff run --release` gave
-SIGNOFF PASS for `chinle_ptw` (30 checks, record included) and SIGNOFF
-FAIL for `chinle_ptw_eco1` on that goal alone (31 checks passed, record and
-rebuilt included), since the release bar allows nothing open. What changed:
+`signoff/chinle_ptw_eco1.toml`. `make signoff SIGNOFF_FLAGS=--record`,
+from a clean checkout of 9dc7f22 with an empty build folder, gave SIGNOFF
+PASS for `chinle_ptw` and for `chinle_ptw_eco1`, and every own check
+passed on both layouts. `signoff run --release` then gave SIGNOFF PASS
+for `chinle_ptw` (30 checks) and for `chinle_ptw_eco1` (32 checks, record
+and rebuilt included). What changed:
 
 - The register port bridge now follows the rule of *Chinle-PTW interface*
   across a walk reset of any length: a write whose `cfg_ack` rose before
@@ -153,7 +153,10 @@ rebuilt included), since the release bar allows nothing open. What changed:
   `eco/eco1_ack_write.patch` holds the RTL, bench, unit bench and proof
   changes, which make applies to a copy in `build/eco1/src`, and
   `flow/eco1.tcl` adds 25 cells to the routed base by query, with
-  no base cell moved, resized or removed.
+  no base cell moved or removed. To meet the ECO's +4 ps setup target on
+  a base path that no new cell touches, it moves one base cell,
+  `u_slots/_45746_`, from RVT to LVT in place (setup +2.3 to +6.8 ps at
+  SS); the footprint and wires stay.
 - Sign-off has two configurations that share
   `signoff/chinle_ptw.common.toml`: `chinle_ptw` for the base and
   `chinle_ptw_eco1` for the ECO, with its own design file, `[frozen]`
@@ -161,9 +164,11 @@ rebuilt included), since the release bar allows nothing open. What changed:
 - The build repeats. The scan restitch freed odb ids in an order that
   followed memory addresses, and route guides came in a varying order, so
   two clean builds of release 1.2 parted at detailed routing. Both are
-  fixed, and two clean builds at eight threads gave the same databases, byte for
-  byte, from placement to the final base layout, and the same ECO layout
-  and views (`runs/013_eco1.rst`).
+  fixed, and two clean builds at eight threads gave the same databases,
+  byte for byte, from placement to the final base layout, and the same
+  ECO layout and views (`runs/013_eco1.rst`). The release build of run 15,
+  from an empty folder, gave the same base databases a third time
+  (`runs/015_release_1_3.rst`).
 - `make eco1_rule` proves the rule on the bridge for 64 `clk_walk` edges
   at the 8:1 clock ratio, with every synchronizer's first stage free.
 
@@ -247,7 +252,7 @@ machine's Yosys installation and stops when one is missing. Other targets:
 | `make update_views` | copies the built LEF, Liberty views and pin order into `views/`, for a new layout of record |
 | `make check_views` | loads the views as chip integration would (pin sides, arcs, port timing at each corner) and holds their port timing to the block's own |
 | `make integration_figures` | the figure tables of `doc/integration.rst` from the release build and its sign-off run |
-| `make added_cells` | cells added after placement by cause, and every hold cell by stage, cell and the pins it ends on |
+| `make added_cells` | cells added after placement by cause, and every hold cell by stage, cell and the pins it ends on (`ADDED_AFTER_DB=build/eco1/6_final.odb` for the ECO layout, whose new cells carry an `eco_stage` property) |
 | `make setup_paths` | the ten worst setup paths of the final layout at SS |
 | `make cfg_request_rule` | the formal proof of the register port's request rule |
 | `make tag_pairs` | the formal proof that the registered tag comparison of the walk slots equals the comparison of the stored tags |

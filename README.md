@@ -126,7 +126,7 @@ Open, with their figures and causes in `runs/015_release_1_3.rst`,
 | 1.0 | run 8 | none exactly: run 8 was routed at 4d05fc5 and its ECO rounds ran at later commits, the first at an earlier ECO script. Release 1.1 replaces it. |
 | 1.1 | run 10 | 5479209, which gives run 10's figures exactly (+5.3 ps setup at SS, +7.5 ps hold at FF, 57,516 cells, 47.416 mW) |
 | 1.2 | run 12 | none exactly: bb01ac2 is the commit that `make signoff SIGNOFF_FLAGS=--record` and `signoff run --release` passed on, but a clean build of it matches run 12 only through global route (`runs/013_eco1.rst`). Release 1.3 replaces it. |
-| 1.3 | run 15, ECO 1 on run 13 | @RECORDS@: its flow, patch and views are those of 9dc7f22, on which `make signoff SIGNOFF_FLAGS=--record` ran from a clean checkout with an empty build folder (SIGNOFF PASS for both configurations), and it holds that run's records (`runs/015_release_1_3.rst`). Later commits change documents only. a3369a9 (run 14) was a candidate that missed the ECO's setup target. |
+| 1.3 | run 15, ECO 1 on run 13 | 6c305ee: its flow, patch and views are those of 9dc7f22, on which `make signoff SIGNOFF_FLAGS=--record` ran from a clean checkout with an empty build folder (SIGNOFF PASS for both configurations), and it holds that run's records (`runs/015_release_1_3.rst`). Later commits change documents only. a3369a9 (run 14) was a candidate that missed the ECO's setup target. |
 
 ## Release 1.3
 

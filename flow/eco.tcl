@@ -79,13 +79,75 @@ proc eco_slacks {} {
     return $slacks
 }
 
+# Setup target of the base at SS, in ps
+# Sign-off asks for at least +4 ps of setup at SS on the extracted base, and
+# the flow's extraction gave the same slack as sign-off's on run 15 to within
+# 0.01 ps. A round repairs setup below +6 ps, and repairs to a 12 ps margin,
+# because the new cells' own wires are only timed in the next round.
+set setup_target 6.0
+set setup_margin 12
+
 proc violates {slacks} {
+    global setup_target
+    if {[lindex $slacks 0 0] < $setup_target} {
+        return 1
+    }
     foreach pair $slacks {
         if {[lindex $pair 0] < 0} {
             return 1
         }
     }
     return 0
+}
+
+# Step down the hold cells on tight setup paths
+# Hold repair at the tree and at global route judges setup on estimated wires,
+# and a later stage's hold buffer at a shared end point can make an earlier
+# hold cell on the same path needless. On run 13 an HB4xp67 (110 ps at SS) in
+# the response select of R2-5 kept 47 ps of hold slack at FF once extracted,
+# while its path ended at +2.3 ps of setup, and no later repair touches it,
+# since the hold cells are barred from repair. Each hold cell with under
+# 25 ps of setup slack at SS in the functional mode, worst first, is stepped
+# to the next smaller hold cell and then to a BUFx2 of its threshold voltage,
+# while its hold slack with scan_en free stays at the hold margin.
+proc relieve_hold_cells {hold_margin} {
+    set db [ord::get_db]
+    set steps {HB4xp67 HB3xp67 HB2xp67 HB1xp67 BUFx2}
+    set_case_analysis 0 [get_ports scan_en]
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(HB[1-4]xp67)_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> size vt]} {
+            continue
+        }
+        if {[odb::dbStringProperty_find $inst spare_group] ne "NULL"} {
+            continue
+        }
+        set slack [get_property [timer_pin [$inst findITerm Y]] slack_max]
+        if {[string is double -strict $slack] && $slack < 25} {
+            lappend candidates [list $slack [$inst getName] $inst $size $vt]
+        }
+    }
+    unset_case_analysis [get_ports scan_en]
+    set stepped 0
+    foreach candidate [lsort -real -index 0 [lsort -index 1 $candidates]] {
+        lassign $candidate slack name inst size vt
+        set original [[$inst getMaster] getName]
+        set kept $original
+        for {set index [expr {[lsearch $steps $size] + 1}]} {$index < [llength $steps]} {incr index} {
+            $inst swapMaster [$db findMaster [lindex $steps $index]_ASAP7_75t_$vt]
+            set hold [get_property [timer_pin [$inst findITerm Y]] slack_min]
+            if {![string is double -strict $hold] || $hold < $hold_margin} {
+                $inst swapMaster [$db findMaster $kept]
+                break
+            }
+            set kept [[$inst getMaster] getName]
+        }
+        if {$kept ne $original} {
+            incr stepped
+            puts [format "eco: hold cell %s, %.1f ps of setup at SS, %s to %s" $name $slack $original $kept]
+        }
+    }
+    puts "eco: [llength $candidates] hold cells under 25 ps of setup slack, $stepped stepped down"
 }
 
 proc count_markers {drc_report} {
@@ -132,7 +194,7 @@ if {![violates $before] && [dict size $slew_drivers] == 0} {
     # Keep the routed database
     # The report holds the markers that the route stage left in the database,
     # so the final stage finds the same file either way.
-    puts "eco: no setup or hold violation, $input is kept unchanged"
+    puts "eco: no hold violation and setup at its target, $input is kept unchanged"
     set category [$block findMarkerCategory DRC]
     if {$category eq "NULL"} {
         close [open $drc_report w]
@@ -181,8 +243,9 @@ if {![violates $before] && [dict size $slew_drivers] == 0} {
     # see: run 7 estimated a macro write-data pin as met with a 3 ps margin,
     # and it missed by 3.7 ps once routed.
     global_route -start_incremental
+    relieve_hold_cells 10
     set_case_analysis 0 [get_ports scan_en]
-    repair_timing -setup -setup_margin 5 -repair_tns 100 \
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
         -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
     unset_case_analysis [get_ports scan_en]
     set scan_links [scan_links]
@@ -451,7 +514,7 @@ foreach label {"slow setup" "fast setup" "slow hold" "fast hold"} old $before ne
 }
 puts $channel "\nSetup is timed with scan_en at 0 and hold with scan_en free."
 if {![violates $before] && [dict size $slew_drivers] == 0} {
-    puts $channel "Nothing violated before the ECO, so $input was kept unchanged."
+    puts $channel "Nothing violated before the ECO, and setup at SS was at its target of $setup_target ps, so $input was kept unchanged."
 }
 puts $channel "\ncells added      $added"
 puts $channel "cells resized    $resized"

@@ -53,6 +53,9 @@ remove_buffers
 set_case_analysis 0 [get_ports scan_en]
 global_placement -timing_driven -routability_driven -density 0.60
 unset_case_analysis [get_ports scan_en]
+
+# Add the spare cell groups
+source [file dirname [info script]]/spares.tcl
 estimate_parasitics -placement
 
 # Stitch the scan chains

@@ -34,6 +34,12 @@ proc crossing_receiver {inst} {
     return 0
 }
 
+# A spare flop carries the spare_group property of flow/spares.tcl. No chain
+# ends on one, since an ECO may bind a synchronizer's first stage to it.
+proc spare_flop {inst} {
+    return [expr {[odb::dbStringProperty_find $inst spare_group] ne "NULL"}]
+}
+
 proc location {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -147,7 +153,8 @@ proc order_chain {root pieces scan_in scan_out} {
         set here [location [lindex $chosen end]]
     }
 
-    # End on the flop nearest the scan output that is no crossing receiver
+    # End on the flop nearest the scan output that is neither a crossing
+    # receiver nor a spare
     # A flop of another group than the last one is charged 10 um, so the move
     # adds a group change only where it saves a long return wire.
     global clock_group
@@ -161,7 +168,7 @@ proc order_chain {root pieces scan_in scan_out} {
         if {$clock_group($inst) ne $last_group} {
             incr cost $penalty
         }
-        if {($best eq "" || $cost < $best) && ![crossing_receiver $inst]} {
+        if {($best eq "" || $cost < $best) && ![crossing_receiver $inst] && ![spare_flop $inst]} {
             set best $cost
             set chosen $index
         }
@@ -170,7 +177,7 @@ proc order_chain {root pieces scan_in scan_out} {
         set last [lindex $order $chosen]
         return [concat [lreplace $order $chosen $chosen] [list $last]]
     }
-    error "scan: every flop of a chain is a crossing receiver"
+    error "scan: every flop of a chain is a crossing receiver or a spare"
 }
 
 # Split a piece where its flops leave a gap in x

@@ -9,7 +9,7 @@ PNR_ENV = PLATFORM=$(PLATFORM) PNR_DIR=$(PNR_DIR) NETLIST=$(NETLIST) AREA_FILE=$
 
 $(eval $(call content_stamp,pnr_floorplan,flow/load.tcl flow/floorplan.tcl $(SDC_FILE)))
 $(eval $(call content_stamp,pnr_pdn,flow/load.tcl flow/pdn.tcl))
-$(eval $(call content_stamp,pnr_global_place,flow/load.tcl flow/global_place.tcl flow/scan_chains.tcl flow/scan_order.tcl $(SDC_FILE)))
+$(eval $(call content_stamp,pnr_global_place,flow/load.tcl flow/global_place.tcl flow/spares.tcl flow/scan_chains.tcl flow/scan_order.tcl $(SDC_FILE)))
 $(eval $(call content_stamp,pnr_place,flow/load.tcl flow/place.tcl $(SDC_FILE)))
 
 # Run one OpenROAD stage: script, log name

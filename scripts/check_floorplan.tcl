@@ -400,6 +400,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
     if {$problem eq "" && [crossing_receiver $last]} {
         set problem "ends on [$last getName], which receives a crossing"
     }
+    if {$problem eq "" && [odb::dbStringProperty_find $last spare_group] ne "NULL"} {
+        set problem "ends on [$last getName], a spare flop"
+    }
     result chain_$chain [expr {$problem eq ""}] [expr {$problem eq "" ?
         "$length flops on $expected_clock" : $problem}]
     incr chained $length
@@ -411,6 +414,81 @@ set shortest [tcl::mathfunc::min {*}$walk_lengths]
 set longest [tcl::mathfunc::max {*}$walk_lengths]
 result chain_balance [expr {$longest - $shortest <= 1}] "clk_walk chains hold $shortest to $longest flops"
 result chain_cover [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on a chain"
+
+# Spare cell groups
+# flow/spares.tcl marks each spare cell with its group. Every group holds the
+# full mix, its gates and tie cells are dont_touch and its flops are not,
+# every spare flop is on a chain (counted above) and clocked from its clock's
+# root net, and at least five groups lie within 30 um of the register port
+# bridge, each with two spare flops on clk_cfg.
+set spare_mix {SDFHx1 2 INVx1 4 NAND2x1 2 NOR2x1 2 AND2x2 2 OR2x2 2 AOI22x1 1 OAI22x1 1
+    AO21x1 1 OA21x2 1 BUFx2 1 HB1xp67 1 TIEHIx1 1 TIELOx1 1}
+set groups [dict create]
+set bridge_x 0.0
+set bridge_y 0.0
+set bridge_cells 0
+foreach inst [$block getInsts] {
+    set property [odb::dbStringProperty_find $inst spare_group]
+    if {$property ne "NULL"} {
+        dict lappend groups [$property getValue] $inst
+    } elseif {[string match u_cfg_bridge/* [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        set bridge_x [expr {$bridge_x + $x}]
+        set bridge_y [expr {$bridge_y + $y}]
+        incr bridge_cells
+    }
+}
+set spare_problems {}
+set near_bridge 0
+set spare_cells 0
+foreach group [lsort [dict keys $groups]] {
+    set counts [dict create]
+    set sum_x 0.0
+    set sum_y 0.0
+    set cfg 0
+    foreach inst [dict get $groups $group] {
+        incr spare_cells
+        regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} base
+        dict incr counts $base
+        lassign [$inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        if {$base eq "SDFHx1"} {
+            if {[$inst isDoNotTouch]} {
+                lappend spare_problems "[$inst getName] is dont_touch"
+            }
+            set clock_net [[$inst findITerm CLK] getNet]
+            set clock_port [expr {$clock_net eq "NULL" ? "" : [driving_port $clock_net]}]
+            if {$clock_port eq "clk_cfg"} {
+                incr cfg
+            } elseif {$clock_port ne "clk_walk" && ![info exists domain($inst)]} {
+                lappend spare_problems "[$inst getName] is on no clock"
+            }
+        } elseif {![$inst isDoNotTouch]} {
+            lappend spare_problems "[$inst getName] is not dont_touch"
+        }
+    }
+    set count [llength [dict get $groups $group]]
+    set distance [expr {$bridge_cells == 0 ? 1e9 : hypot($sum_x / $count - $bridge_x / $bridge_cells,
+        $sum_y / $count - $bridge_y / $bridge_cells) / $dbu}]
+    set expected $spare_mix
+    if {$distance <= 30.0} {
+        incr near_bridge
+        dict set expected SDFHx1 4
+        if {$cfg != 2} {
+            lappend spare_problems "$group lies [format %.1f $distance] um from the bridge with $cfg clk_cfg flops"
+        }
+    }
+    foreach base [lsort [dict keys $expected]] {
+        set found [expr {[dict exists $counts $base] ? [dict get $counts $base] : 0}]
+        if {$found != [dict get $expected $base]} {
+            lappend spare_problems "$group has $found $base, expected [dict get $expected $base]"
+        }
+    }
+}
+result spare_groups [expr {[dict size $groups] >= 30 && [llength $spare_problems] == 0}] \
+    "[dict size $groups] groups, $spare_cells cells[expr {[llength $spare_problems] ? ", [join [lrange $spare_problems 0 4] {; }]" : ""}]"
+result spare_bridge [expr {$near_bridge >= 5}] "$near_bridge groups within 30 um of the register port bridge"
 
 # Verdict
 if {$failures > 0} {

@@ -69,5 +69,11 @@ if errors:
     print(f"stream_gds: {errors} errors, no GDS written")
     sys.exit(1)
 
-stream.write(out_file)
+# Write without time stamps
+# GDS records the creation and change dates of the library and of every
+# cell, so two builds of one layout would differ in those bytes alone.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+stream.write(out_file, save_options)
 print(f"stream_gds: wrote {out_file} with {stream.cells()} cells")

@@ -24,3 +24,9 @@ max = 331.344
 [[goal]]
 figure = "die_height_um"
 max = 113.130
+
+# setup at SS on the extracted base, so that a metal-only ECO, which can
+# neither resize nor swap a base cell, starts with margin
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.004

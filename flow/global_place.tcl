@@ -64,11 +64,18 @@ global_connect
 estimate_parasitics -placement
 
 # Check the constraints
-# An unclocked or unconstrained endpoint is an error at this stage.
+# An unclocked or unconstrained endpoint is an error at this stage. The D
+# pins of the spare flops are tied low, so the timer lists them as
+# unconstrained, and they alone are let through.
 tee -variable setup_log {check_setup -verbose}
+set spare_ends [regexp -all -line {^\s+spare_\d+_(?:cfg)?flop\d/D$} $setup_log]
+set setup_log [regsub -all -line {^\s+spare_\d+_(?:cfg)?flop\d/D\n?} $setup_log {}]
+set setup_log [regsub -line "^Warning: There are $spare_ends unconstrained endpoints\\.\n?" $setup_log {}]
 if {[regexp {\S} $setup_log]} {
+    puts $setup_log
     error "global_place: check_setup found problems"
 }
+puts "global_place: check_setup lists only the $spare_ends spare flop D pins, which are tied low"
 
 # Check the macros
 set core [$block getCoreArea]

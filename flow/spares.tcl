@@ -299,7 +299,6 @@ proc spare_create {points bridge} {
                     } else {
                         [$inst findITerm L] connect [dict get $ties lo]
                     }
-                    $inst setDoNotTouch 1
                 }
                 default {
                     foreach iterm [$inst getITerms] {
@@ -307,15 +306,9 @@ proc spare_create {points bridge} {
                             $iterm connect [dict get $ties $role]
                         }
                     }
-                    $inst setDoNotTouch 1
                 }
             }
             incr created
-        }
-        # Mark the tie nets once they are connected, since odb refuses a new
-        # connection to a dont_touch net
-        dict for {tie net} $ties {
-            $net setDoNotTouch 1
         }
         puts $report [format "%s %-7s %6.1f %6.1f %6.1f %2d %s" $group $kind $x $y $distance \
             [expr {[llength $cells] / 3}] [expr {$distance <= $spare_bridge_radius ? "clk_walk clk_cfg" : "clk_walk"}]]
@@ -326,6 +319,24 @@ proc spare_create {points bridge} {
     puts [format "spares: %d groups, %d cells, %d flops (%d on clk_cfg), %.1f um2" $index $created $flops $cfg_flops $area]
 }
 
+# Mark the gates, tie cells and tie nets dont_touch
+# The supplies are connected first, because global_connect skips a
+# dont_touch cell, and odb refuses a new connection to a dont_touch net.
+proc spare_mark {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[odb::dbStringProperty_find $inst spare_group] eq "NULL"} {
+            continue
+        }
+        if {![string match SDFH* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+        }
+        if {[regexp {^TIE(HI|LO)} [[$inst getMaster] getName]]} {
+            [[$inst getFirstOutput] getNet] setDoNotTouch 1
+        }
+    }
+}
+
 lassign [spare_points] spare_group_points spare_bridge
 spare_create $spare_group_points $spare_bridge
 global_connect
+spare_mark

@@ -87,6 +87,21 @@ foreach inst [$after getInsts] {
 }
 puts "added_cells: [dict size $eco_marks] cells marked eco_stage after"
 
+# Read the spare cells
+# flow/spares.tcl gives each spare cell a spare_group property. Spares are
+# counted as their own class, and an unchanged spare HB1xp67 is no hold cell.
+set spares [dict create]
+foreach inst [$after getInsts] {
+    set property [odb::dbStringProperty_find $inst spare_group]
+    if {$property ne "NULL"} {
+        if {[$property getValue] eq ""} {
+            fail "[$inst getName] carries an empty spare_group"
+        }
+        dict set spares [$inst getName] $inst
+    }
+}
+puts "added_cells: [dict size $spares] spare cells after"
+
 # Name the hold stage of a cell
 # The kit's HB cells are kept for hold repair alone, so every HB cell is a
 # hold cell. Databases from before the mark carry only the cell names. A cell
@@ -221,6 +236,9 @@ foreach key {hold_kept vt size gate removed} {
 }
 set held_before 0
 dict for {name old} $masters(before) {
+    if {[dict exists $spares $name] && [dict exists $masters(after) $name] && [dict get $masters(after) $name] eq $old} {
+        continue
+    }
     if {![dict exists $masters(after) $name]} {
         incr count(removed)
         set cause_area(removed) [expr {$cause_area(removed) - [area $old]}]
@@ -600,6 +618,61 @@ if {[llength $other_links] > 0} {
         puts "  $link"
     }
 }
+
+# Print the spare cells
+# A spare is in use once an output drives a net or an input leaves its
+# group's tie nets.
+proc spare_used {inst} {
+    set group [[odb::dbStringProperty_find $inst spare_group] getValue]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isInputSignal] == 0 && [$iterm isOutputSignal] == 0} {
+            continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            if {$pin eq "D" && [$net getName] ne "${group}_lo"} {
+                return 1
+            }
+            if {$pin eq "QN" && [llength [$net getITerms]] > 2} {
+                return 1
+            }
+            continue
+        }
+        if {[regexp {^TIE} [[$inst getMaster] getName]]} {
+            continue
+        }
+        if {[$iterm isOutputSignal] || [lsearch -exact [list ${group}_lo ${group}_hi] [$net getName]] < 0} {
+            return 1
+        }
+    }
+    return 0
+}
+set spare_counts [dict create]
+set spare_groups [dict create]
+set spare_area 0.0
+set spare_in_use 0
+foreach name [lsort [dict keys $spares]] {
+    set inst [dict get $spares $name]
+    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} base
+    set used [spare_used $inst]
+    if {![dict exists $spare_counts $base]} {
+        dict set spare_counts $base {0 0}
+    }
+    lassign [dict get $spare_counts $base] total in_use
+    dict set spare_counts $base [list [incr total] [expr {$in_use + $used}]]
+    dict set spare_groups [[odb::dbStringProperty_find $inst spare_group] getValue] 1
+    set spare_area [expr {$spare_area + [area [$inst getMaster]]}]
+    incr spare_in_use $used
+}
+puts ""
+puts "added_cells: spare cells in [file tail $::env(AFTER_DB)], [dict size $spare_groups] groups"
+puts [format "%-40s %8s %8s" "spare type" cells "in use"]
+foreach base [lsort [dict keys $spare_counts]] {
+    puts [format "%-40s %8d %8d" $base {*}[dict get $spare_counts $base]]
+}
+puts [format "%-40s %8d %8d" "spare cells" [dict size $spares] $spare_in_use]
+puts [format "added_cells: spare cells %d, area %.2f um2, %d in use" [dict size $spares] $spare_area $spare_in_use]
 
 # Print the total
 puts ""

@@ -20,6 +20,7 @@ file delete $output
 read_db $input
 setup_design
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Run commands in a separate OpenROAD session
 # The session's output is copied to this log and returned with its status.
@@ -172,6 +173,7 @@ set added 0
 set resized 0
 set removed 0
 set rerouted 0
+set clock_split 0
 
 # List the drivers of slew misses
 # Global route repairs slew with a 20% margin, but on run 9 some long
@@ -190,7 +192,28 @@ foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[-0-9.e]+\s+[-0-9.e
         }
     }
 }
-if {![violates $before] && [dict size $slew_drivers] == 0} {
+# List the clock leaves with slow clock pins
+# Sign-off holds every register clock pin to 60 ps of slew at TT. On run 16
+# the tree builder hung spare flops east of the tag macros on a leaf driven
+# from the channel between them, and the routed leaf reached 80 ps. A leaf
+# with a register clock pin over 55 ps at SS, which read within 1 ps of TT
+# on that leaf, is split below.
+set clock_slew_limit 55.0
+set clock_slew_leaves [dict create]
+foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $clock_slew_limit} {
+        continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        dict set clock_slew_leaves [$net getName] $net
+    }
+}
+puts "eco: [dict size $clock_slew_leaves] clock leaves with a register clock pin over $clock_slew_limit ps"
+
+if {![violates $before] && [dict size $slew_drivers] == 0 && [dict size $clock_slew_leaves] == 0} {
     # Keep the routed database
     # The report holds the markers that the route stage left in the database,
     # so the final stage finds the same file either way.
@@ -243,6 +266,88 @@ if {![violates $before] && [dict size $slew_drivers] == 0} {
     # see: run 7 estimated a macro write-data pin as met with a 3 ps margin,
     # and it missed by 3.7 ps once routed.
     global_route -start_incremental
+
+    # Split the slow clock leaves
+    # The leaf's sinks are parted in two by 2-means on their places, seeded
+    # with the two sinks farthest apart. The part farther from the driver
+    # gets a copy of the driver at its centroid, fed from the driver's own
+    # input, so the copy sits at the same level of the tree. The timing
+    # repair below then sees the new arrivals.
+    set clock_split 0
+    set clock_nets {}
+    dict for {name net} $clock_slew_leaves {
+        set driver [$net getFirstOutput]
+        set driver_inst [$driver getInst]
+        lassign [$driver getAvgXY] found x0 y0
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {$iterm ne $driver} {
+                lassign [$iterm getAvgXY] found x y
+                lappend sinks [list $iterm $x $y]
+            }
+        }
+        if {[llength $sinks] < 2} {
+            puts "eco: clock leaf $name has one sink and is left as it is"
+            continue
+        }
+        set seeds {}
+        set widest -1
+        foreach a $sinks {
+            foreach b $sinks {
+                set d [expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}]
+                if {$d > $widest} {
+                    set widest $d
+                    set seeds [list [lrange $a 1 2] [lrange $b 1 2]]
+                }
+            }
+        }
+        for {set pass 0} {$pass < 10} {incr pass} {
+            set parts [list {} {}]
+            foreach sink $sinks {
+                lassign $sink iterm x y
+                set distances [lmap seed $seeds {expr {abs($x - [lindex $seed 0]) + abs($y - [lindex $seed 1])}}]
+                set side [expr {[lindex $distances 1] < [lindex $distances 0] ? 1 : 0}]
+                lset parts $side [concat [lindex $parts $side] [list $sink]]
+            }
+            set seeds [lmap part $parts seed $seeds {
+                if {[llength $part] == 0} {
+                    set seed
+                } else {
+                    list [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / [llength $part]}] \
+                        [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 2}]] / [llength $part]}]
+                }
+            }]
+        }
+        set distances [lmap seed $seeds {expr {abs([lindex $seed 0] - $x0) + abs([lindex $seed 1] - $y0)}}]
+        set far [expr {[lindex $distances 1] > [lindex $distances 0] ? 1 : 0}]
+        set moved [lindex $parts $far]
+        if {[llength $moved] == 0 || [llength $moved] == [llength $sinks]} {
+            puts "eco: clock leaf $name has no part to split off"
+            continue
+        }
+        incr clock_split
+        set copy [odb::dbInst_create $block [$driver_inst getMaster] eco_clock_${round}_$clock_split]
+        $copy setLocation {*}[lindex $seeds $far]
+        $copy setPlacementStatus PLACED
+        foreach iterm [$driver_inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+            }
+        }
+        set copy_net [odb::dbNet_create $block eco_clock_${round}_${clock_split}_net]
+        $copy_net setSigType CLOCK
+        [$copy getFirstOutput] connect $copy_net
+        foreach sink $moved {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        lappend clock_nets $net
+        puts [format "eco: clock leaf %s, %d of %d sinks moved to %s at %.1f %.1f um" $name [llength $moved] \
+            [llength $sinks] [$copy getName] {*}[lmap value [lindex $seeds $far] {expr {$value / double($dbu)}}]]
+    }
+    puts "eco: $clock_split clock leaves split"
+
     relieve_hold_cells 10
     set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
@@ -427,7 +532,7 @@ if {![violates $before] && [dict size $slew_drivers] == 0} {
             }
         }
     }
-    foreach net $slew_nets {
+    foreach net [concat $slew_nets $clock_nets] {
         dict set nets [$net getName] $net
     }
     set rerouted [dict size $nets]
@@ -513,12 +618,13 @@ foreach label {"slow setup" "fast setup" "slow hold" "fast hold"} old $before ne
         [lindex $old 0] [lindex $new 0] [lindex $old 1] [lindex $new 1]]
 }
 puts $channel "\nSetup is timed with scan_en at 0 and hold with scan_en free."
-if {![violates $before] && [dict size $slew_drivers] == 0} {
+if {![violates $before] && [dict size $slew_drivers] == 0 && [dict size $clock_slew_leaves] == 0} {
     puts $channel "Nothing violated before the ECO, and setup at SS was at its target of $setup_target ps, so $input was kept unchanged."
 }
 puts $channel "\ncells added      $added"
 puts $channel "cells resized    $resized"
 puts $channel "cells removed    $removed"
+puts $channel "clock leaves split $clock_split"
 puts $channel "nets rerouted    $rerouted"
 puts $channel "router markers   $markers"
 puts $channel "all nets routed  [expr {$routed ? "yes" : "no"}]"

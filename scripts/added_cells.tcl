@@ -159,6 +159,7 @@ proc cause_of {inst} {
             }
         }
         {^eco_slew_[0-9]+_[0-9]+$} {return design_repair}
+        {^eco_clock_[0-9]+_[0-9]+$} {return flow_clock}
         {^(wire|max_length|load_slew|fanout|max_cap)[0-9]+$} {
             return [expr {[on_clock_net $inst] ? "clock_repair" : "design_repair"}]
         }
@@ -182,7 +183,7 @@ set causes {
     cts_buffer     "clock_tree_synthesis clock buffers (clkbuf_)"
     cts_load       "clock_tree_synthesis dummy loads (clkload)"
     cts_delay      "clock_tree_synthesis latency buffers (delaybuf_)"
-    flow_clock     "flow/cts.tcl trunk, macro and trim buffers and split clock gates"
+    flow_clock     "flow/cts.tcl and ECO clock buffers, split gates"
     clock_repair   "repair_clock_nets buffers (clock nets)"
     design_repair  "repair_design buffers (signal nets)"
     setup_buffer   "repair_timing -setup buffers"

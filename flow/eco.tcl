@@ -193,14 +193,18 @@ foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[-0-9.e]+\s+[-0-9.e
     }
 }
 # List the clock leaves with slow clock pins
-# Sign-off holds every register clock pin to 60 ps of slew at TT. On run 16
+# Sign-off holds every flop's clock pin to 60 ps of slew at TT. On run 16
 # the tree builder hung spare flops east of the tag macros on a leaf driven
 # from the channel between them, and the routed leaf reached 80 ps. A leaf
-# with a register clock pin over 55 ps at SS, which read within 1 ps of TT
-# on that leaf, is split below.
+# with a flop clock pin over 55 ps at SS, which read within 1 ps of TT on
+# that leaf, is split below. The macro pairs keep their own buffers, which
+# flow/cts.tcl sizes for their clock offset.
 set clock_slew_limit 55.0
 set clock_slew_leaves [dict create]
 foreach pin [all_registers -clock_pins] {
+    if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        continue
+    }
     set slew [get_property $pin slew_max]
     if {![string is double -strict $slew] || $slew <= $clock_slew_limit} {
         continue

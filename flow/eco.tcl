@@ -202,7 +202,7 @@ foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[-0-9.e]+\s+[-0-9.e
 set clock_slew_limit 55.0
 set clock_slew_leaves [dict create]
 foreach pin [all_registers -clock_pins] {
-    if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
         continue
     }
     set slew [get_property $pin slew_max]

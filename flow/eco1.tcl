@@ -1,4 +1,4 @@
-# Chinle-PTW functional ECO 1
+# Chinle-PTW functional ECO 1 on spare cells
 
 set corners {slow fast}
 set flow_dir [file dirname [info script]]
@@ -10,23 +10,13 @@ source $flow_dir/guides.tcl
 set pnr_dir $::env(PNR_DIR)
 set eco_dir $::env(ECO_DIR)
 set report_dir $eco_dir/reports
-file mkdir $report_dir
+file mkdir $report_dir $eco_dir/logs
 read_db $pnr_dir/6_final.odb
 setup_design
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# Record the base layout
-set base_masters [dict create]
-set base_locations [dict create]
-foreach inst [$block getInsts] {
-    if {![regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} {
-        dict set base_masters [$inst getName] [[$inst getMaster] getName]
-        dict set base_locations [$inst getName] [$inst getLocation]
-    }
-}
 
 # Find the bridge's nets
 # Every net is found from a named register, a named net or a cell between
@@ -176,349 +166,140 @@ set valid_d_cell [[driver_of [[pin_of "$bridge/access_valid\$_SDFF_PP0_" D] getN
 set valid_start_pin [input_on $valid_d_cell $start_loads]
 set ack_d_cell [[driver_of [[pin_of "$bridge/acknowledge_level\$_SDFF_PP0_" D] getNet]] getInst]
 set ack_capture_pin [input_on $ack_d_cell $capture]
+set settle_two [find_inst "$bridge/settle_count\\\[2\\\]\$_SDFFE_PP0P_"]
+set settle_two_pin [$settle_two findITerm D]
 puts "eco1: start of an access at [$start_cell getName], strobe D at [$valid_d_cell getName],\
 acknowledge D at [$ack_d_cell getName]"
 
-# Create the cells
-# New nets and cells take the bridge's prefix. The registers keep the names
-# that synthesis gives the patched RTL, so that equivalence pairs them. Each
-# new cell carries an eco_stage property naming the ECO, which make
-# added_cells reads; its hold cells carry hold_stage instead.
-global_route -start_incremental
-set new_cells {}
-set touched [dict create]
-
-proc new_cell {master name} {
-    global new_cells
-    set lib_master [[ord::get_db] findMaster $master]
-    if {$lib_master eq "NULL"} {
-        error "eco1: no master $master"
-    }
-    set inst [odb::dbInst_create [ord::get_db_block] $lib_master $name]
-    odb::dbStringProperty_create $inst eco_stage eco1
-    lappend new_cells $inst
-    return $inst
+# Name the base signals of the change
+set signals [dict create]
+foreach {name net} [list start_old $start_old start_loads $start_loads capture $capture capture_n $capture_n \
+        valid_n $valid_n ack_n $ack_n settled $settled settled_n $settled_n reset_start $reset_start \
+        reset_start_n $reset_start_n access_write $access_write request_seen $request_seen \
+        cfg_reset_n $cfg_reset_n cfg_ack $cfg_ack settle_two_old [$settle_two_pin getNet]] {
+    dict set signals $name $net
 }
 
-proc new_net {name} {
-    return [odb::dbNet_create [ord::get_db_block] $name]
+# Base pins that the change takes over
+set base_sinks [dict create \
+    start_new [list $start_buffer] \
+    strobe [list $valid_start_pin] \
+    capture_ack [list $ack_capture_pin] \
+    settle_two_d [list $settle_two_pin]]
+
+# The change, mapped to the spare types
+# Registers keep the names that synthesis gives the patched RTL. SDFHx1 has
+# only QN, so each register's true output is an inverter. The three-input and
+# wider gates of the patched netlist are split into two-input gates, each
+# AO22 mux becomes an AOI22 whose inversion is taken up by the NOR2 that
+# applies the register port reset, and AOI22 with both B pins on reset_start
+# stands for the missing AOI21.
+set flops [list \
+    replay "$bridge/replay_pending\$_SDFFE_PP0P_" replay_d replay_n \
+    taken "$bridge/level_taken\$_SDFFE_PP0P_" taken_d taken_n \
+    since "$bridge/acknowledged_since\$_SDFF_PP0_" since_d since_n \
+    first "$bridge/u_cfg_ack_sync/first_stage\$_DFF_P_" cfg_ack first_n \
+    second "$bridge/u_cfg_ack_sync/q\$_DFF_P_" first_q seen_n]
+
+set gates {
+    replay_inv     INVx1   {A replay_n}                                    replay_q
+    taken_inv      INVx1   {A taken_n}                                     taken_q
+    first_inv      INVx1   {A first_n}                                     first_q
+    start_free     NOR2x1  {A replay_q B taken_q}                          start_free
+    start          AND2x2  {A start_old B start_free}                      start_new
+    allowed        AO21x1  {A1 taken_q A2 seen_n B access_write}           allowed
+    idle           AND2x2  {A valid_n B capture_n}                         idle
+    ready          NOR2x1  {A replay_n B settled_n}                        ready
+    replay_go      AND2x2  {A idle B ready}                                replay_go
+    strobe         AO21x1  {A1 replay_go A2 allowed B start_loads}         strobe
+    capture_ack    OA21x2  {A1 replay_n A2 taken_q B capture}              capture_ack
+    made           NAND2x1 {A idle B ack_n}                                made
+    since_next     AOI22x1 {A1 since_n A2 seen_n B1 reset_start B2 reset_start} since_d
+    replay_kept    AND2x2  {A replay_q B since_n}                          replay_kept
+    replay_record  OA21x2  {A1 replay_kept A2 made B seen_n}               replay_record
+    replay_waiting NOR2x1  {A replay_n B capture}                          replay_waiting
+    replay_hold    OA21x2  {A1 allowed A2 settled_n B replay_waiting}      replay_hold
+    replay_next    AOI22x1 {A1 reset_start_n A2 replay_hold B1 reset_start B2 replay_record} replay_next_n
+    cfg_reset      INVx1   {A cfg_reset_n}                                 cfg_reset
+    replay_clear   NOR2x1  {A replay_next_n B cfg_reset}                   replay_d
+    settle_load    OR2x2   {A settle_two_old B reset_start}                settle_two_d
+    taken_record   OR2x2   {A taken_q B made}                              taken_record
+    taken_held     AND2x2  {A taken_q B request_seen}                      taken_held
+    taken_next     AOI22x1 {A1 reset_start_n A2 taken_held B1 reset_start B2 taken_record} taken_next_n
+    taken_clear    NOR2x1  {A taken_next_n B cfg_reset}                    taken_d
 }
 
-proc attach {inst pin net} {
-    global touched
-    set iterm [$inst findITerm $pin]
-    if {[$iterm getNet] ne "NULL"} {
-        dict set touched [[$iterm getNet] getName] [$iterm getNet]
-        $iterm disconnect
-    }
-    $iterm connect $net
-    dict set touched [$net getName] $net
+# Index the change
+# Each function has its kind, its inputs by pin and its output signal.
+set kind [dict create]
+set inputs [dict create]
+set output [dict create]
+set register_name [dict create]
+foreach {name register d q} $flops {
+    dict set kind $name SDFHx1
+    dict set inputs $name [list D $d]
+    dict set output $name $q
+    dict set register_name $name $register
 }
-
-proc gate {master name inputs output} {
-    set inst [new_cell $master $name]
-    foreach {pin net} $inputs {
-        attach $inst $pin $net
-    }
-    foreach mterm [[$inst getMaster] getMTerms] {
-        if {[$mterm getIoType] eq "OUTPUT"} {
-            attach $inst [$mterm getName] $output
+foreach {name master pins out} $gates {
+    dict set kind $name $master
+    dict set inputs $name $pins
+    dict set output $name $out
+}
+set producer [dict create]
+set consumers [dict create]
+dict for {name out} $output {
+    dict set producer $out $name
+}
+dict for {name pins} $inputs {
+    foreach {pin symbol} $pins {
+        if {![dict exists $signals $symbol] && ![dict exists $producer $symbol]} {
+            error "eco1: $name reads $symbol, which nothing drives"
         }
-    }
-    return $inst
-}
-
-# Registers
-set flop_master SDFHx1_ASAP7_75t_L
-set replay [new_cell $flop_master "$bridge/replay_pending\$_SDFFE_PP0P_"]
-set since [new_cell $flop_master "$bridge/acknowledged_since\$_SDFF_PP0_"]
-set taken [new_cell $flop_master "$bridge/level_taken\$_SDFFE_PP0P_"]
-set first [new_cell $flop_master "$bridge/u_cfg_ack_sync/first_stage\$_DFF_P_"]
-set second [new_cell $flop_master "$bridge/u_cfg_ack_sync/q\$_DFF_P_"]
-set new_flops [list $replay $taken $since $first $second]
-
-set replay_n [new_net $bridge/eco1_replay_n]
-set replay_q [new_net $bridge/replay_pending]
-set taken_n [new_net $bridge/eco1_taken_n]
-set taken_q [new_net $bridge/level_taken]
-set first_n [new_net $bridge/u_cfg_ack_sync/eco1_first_n]
-set first_q [new_net $bridge/u_cfg_ack_sync/first_stage]
-set seen_n [new_net $bridge/eco1_cfg_ack_seen_n]
-set since_n [new_net $bridge/eco1_acknowledged_since_n]
-attach $replay QN $replay_n
-attach $since QN $since_n
-attach $taken QN $taken_n
-attach $first QN $first_n
-attach $second QN $seen_n
-gate INVx1_ASAP7_75t_R $bridge/eco1_replay_inv [list A $replay_n] $replay_q
-gate INVx1_ASAP7_75t_R $bridge/eco1_taken_inv [list A $taken_n] $taken_q
-gate INVx1_ASAP7_75t_R $bridge/u_cfg_ack_sync/eco1_first_inv [list A $first_n] $first_q
-
-# Synchronize cfg_ack
-attach $first D $cfg_ack
-attach $second D $first_q
-
-# Gate the start of an access
-set start_new [new_net $bridge/eco1_start_access]
-gate AND3x1_ASAP7_75t_R $bridge/eco1_start [list A $start_old B $replay_n C $taken_n] $start_new
-attach [$start_buffer getInst] [[$start_buffer getMTerm] getName] $start_new
-
-# Allow a write, or a read still waiting for cfg_ack
-set allowed [new_net $bridge/replay_allowed]
-gate AO21x1_ASAP7_75t_R $bridge/eco1_replay_allowed [list A1 $taken_q A2 $seen_n B $access_write] $allowed
-
-# Add the replay strobe
-set replay_strobe [new_net $bridge/eco1_replay_strobe]
-set strobe_or [new_net $bridge/eco1_strobe]
-gate AND5x1_ASAP7_75t_R $bridge/eco1_replay_and \
-    [list A $replay_q B $valid_n C $capture_n D $settled E $allowed] $replay_strobe
-gate OR2x2_ASAP7_75t_R $bridge/eco1_strobe_or [list A $start_loads B $replay_strobe] $strobe_or
-attach $valid_d_cell [[$valid_start_pin getMTerm] getName] $strobe_or
-
-# Acknowledge a replay only on its own level
-set capture_ack [new_net $bridge/eco1_capture_ack]
-gate OA21x2_ASAP7_75t_R $bridge/eco1_capture_ack_gate [list A1 $replay_n A2 $taken_q B $capture] $capture_ack
-attach $ack_d_cell [[$ack_capture_pin getMTerm] getName] $capture_ack
-
-# Record the access at the reset start
-set made [new_net $bridge/access_made]
-gate NAND3x1_ASAP7_75t_R $bridge/eco1_made [list A $valid_n B $capture_n C $ack_n] $made
-
-# Note cfg_ack since the reset start
-set since_d [new_net $bridge/eco1_acknowledged_since_d]
-gate AOI21x1_ASAP7_75t_R $bridge/eco1_acknowledged_since [list A1 $since_n A2 $seen_n B $reset_start] $since_d
-attach $since D $since_d
-
-# Record, keep or drop the replay
-set replay_kept [new_net $bridge/eco1_replay_kept]
-set replay_record [new_net $bridge/eco1_replay_record]
-set replay_keep [new_net $bridge/eco1_replay_keep]
-set replay_hold [new_net $bridge/eco1_replay_hold]
-set replay_next [new_net $bridge/eco1_replay_next]
-set replay_d [new_net $bridge/eco1_replay_d]
-gate AND2x2_ASAP7_75t_R $bridge/eco1_replay_kept_gate [list A $replay_q B $since_n] $replay_kept
-gate OA21x2_ASAP7_75t_R $bridge/eco1_replay_record_gate [list A1 $replay_kept A2 $made B $seen_n] $replay_record
-gate OR2x2_ASAP7_75t_R $bridge/eco1_replay_keep_gate [list A $allowed B $settled_n] $replay_keep
-gate AND3x1_ASAP7_75t_R $bridge/eco1_replay_hold_gate [list A $replay_q B $capture_n C $replay_keep] $replay_hold
-gate AO22x1_ASAP7_75t_R $bridge/eco1_replay_next_gate \
-    [list A1 $reset_start_n A2 $replay_hold B1 $reset_start B2 $replay_record] $replay_next
-gate AND2x2_ASAP7_75t_R $bridge/eco1_replay_clear [list A $replay_next B $cfg_reset_n] $replay_d
-attach $replay D $replay_d
-
-# Load the hold-off with 20
-# Bit 2 of the count is set at the reset start, which release 1.2 loaded
-# with 16.
-set settle_two [find_inst "$bridge/settle_count\\\[2\\\]\$_SDFFE_PP0P_"]
-set settle_two_d [new_net $bridge/eco1_settle_count_2_d]
-gate OR2x2_ASAP7_75t_R $bridge/eco1_settle_load [list A [[$settle_two findITerm D] getNet] B $reset_start] $settle_two_d
-attach $settle_two D $settle_two_d
-
-set taken_record [new_net $bridge/eco1_taken_record]
-set taken_next [new_net $bridge/eco1_taken_next]
-set taken_d [new_net $bridge/eco1_taken_d]
-gate OR2x2_ASAP7_75t_R $bridge/eco1_taken_record_gate [list A $taken_q B $made] $taken_record
-gate AO32x1_ASAP7_75t_R $bridge/eco1_taken_next_gate \
-    [list A1 $reset_start_n A2 $taken_q A3 $request_seen B1 $reset_start B2 $taken_record] $taken_next
-gate AND2x2_ASAP7_75t_R $bridge/eco1_taken_clear [list A $taken_next B $cfg_reset_n] $taken_d
-attach $taken D $taken_d
-# Add the synchronizer to the hierarchy
-# The base keeps the synthesized hierarchy as module instances, and the
-# timer finds a cell under u_cfg_bridge/u_cfg_ack_sync only through one, so
-# a SPEF of the layout would miss the two stages without it.
-set bridge_module ""
-foreach mod_inst [$block getModInsts] {
-    if {[$mod_inst getName] eq $bridge} {
-        set bridge_module [$mod_inst getMaster]
+        dict lappend consumers $symbol $name
     }
 }
-if {$bridge_module eq ""} {
-    error "eco1: no module instance $bridge"
-}
-set sync_module [odb::dbModule_create $block "ptw_sync\$chinle_ptw.$bridge.u_cfg_ack_sync"]
-odb::dbModInst_create $bridge_module $sync_module u_cfg_ack_sync
+puts "eco1: the change has [llength [dict keys $kind]] functions, [expr {[llength $flops] / 4}] of them registers"
 
-global_connect
-puts "eco1: [llength $new_cells] cells created"
-
-# Map the free sites
-# A site is free where a filler or decap covers it, because the final stage
-# filled every legal site that the base left empty. Each row keeps its
-# stretches of fill and the fillers that make them up. The map is made
-# again before hold cells are placed, since each route fills the rows anew.
-set row_of [dict create]
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    dict set row_of [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
-    set site_width [[$row getSite] getWidth]
-}
-
-proc map_fill {} {
-    global block row_of fill_runs fill_cells
-    set fill_runs [dict create]
-    set fill_cells [dict create]
-    foreach y [dict keys $row_of] {
-        dict set fill_runs $y {}
-        dict set fill_cells $y {}
-    }
-    foreach inst [$block getInsts] {
-        if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
-            set box [$inst getBBox]
-            dict lappend fill_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
-        }
-    }
-    dict for {y cells} $fill_cells {
-        set runs {}
-        foreach cell [lsort -integer -index 0 $cells] {
-            lassign $cell x0 x1
-            if {[llength $runs] > 0 && [lindex $runs end 1] == $x0} {
-                lset runs end 1 $x1
-            } else {
-                lappend runs [list $x0 $x1]
-            }
-        }
-        dict set fill_runs $y $runs
+# Collect the spare groups
+# A group's place is the centre of its cells. Only groups within 30 um of
+# the bridge's centroid, computed as flow/spares.tcl does, take logic.
+set spare_radius 30.0
+set sum_x 0.0
+set sum_y 0.0
+set count 0
+foreach inst [$block getInsts] {
+    if {[string match $bridge/* [$inst getName]]} {
+        lassign [location $inst] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
     }
 }
-map_fill
-
-# Place a cell in the free sites nearest a point
-# One site of fill is kept on each side, so that the new cell's pins stay
-# reachable beside its neighbours'. Only the fillers under the cell are
-# removed; the rest of each is filled again before routing.
-set fillers_removed 0
-proc place_near {inst x y} {
-    global fill_runs fill_cells row_of site_width fillers_removed
-    set width [[$inst getMaster] getWidth]
-    set best {}
-    dict for {row_y runs} $fill_runs {
-        set dy [expr {abs($row_y - $y)}]
-        foreach run $runs {
-            lassign $run x0 x1
-            set low [expr {$x0 + $site_width}]
-            set high [expr {$x1 - $site_width - $width}]
-            if {$high < $low} {
-                continue
-            }
-            set origin [lindex [dict get $row_of $row_y] 0]
-            set target [expr {min(max($x, $low), $high)}]
-            set target [expr {$origin + (($target - $origin) / $site_width) * $site_width}]
-            if {$target < $low} {
-                incr target $site_width
-            }
-            if {$target > $high} {
-                continue
-            }
-            set cost [expr {abs($target - $x) + $dy}]
-            if {[llength $best] == 0 || $cost < [lindex $best 0]} {
-                set best [list $cost $row_y $target]
-            }
-        }
+set bridge_point [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+set group_cells [dict create]
+foreach inst [$block getInsts] {
+    set property [odb::dbStringProperty_find $inst spare_group]
+    if {$property ne "NULL"} {
+        dict lappend group_cells [$property getValue] $inst
     }
-    if {[llength $best] == 0} {
-        error "eco1: no free sites for [$inst getName]"
-    }
-    lassign $best cost row_y cell_x
-    set right [expr {$cell_x + $width}]
-
-    # Take out the fillers under the cell
-    set kept {}
-    set cut_low $cell_x
-    set cut_high $right
-    foreach cell [dict get $fill_cells $row_y] {
-        lassign $cell x0 x1 filler
-        if {$x0 < $right && $x1 > $cell_x} {
-            set cut_low [expr {min($cut_low, $x0)}]
-            set cut_high [expr {max($cut_high, $x1)}]
-            odb::dbInst_destroy $filler
-            incr fillers_removed
-        } else {
-            lappend kept $cell
-        }
-    }
-    dict set fill_cells $row_y $kept
-    set runs {}
-    foreach run [dict get $fill_runs $row_y] {
-        lassign $run x0 x1
-        if {$x1 <= $cut_low || $x0 >= $cut_high} {
-            lappend runs $run
-            continue
-        }
-        if {$x0 < $cut_low} {
-            lappend runs [list $x0 $cut_low]
-        }
-        if {$x1 > $cut_high} {
-            lappend runs [list $cut_high $x1]
-        }
-    }
-    dict set fill_runs $row_y $runs
-
-    # Place the cell in the row's orientation
-    $inst setOrient [lindex [dict get $row_of $row_y] 2]
-    $inst setLocation $cell_x $row_y
-    set box [$inst getBBox]
-    $inst setLocation [expr {2 * $cell_x - [$box xMin]}] [expr {2 * $row_y - [$box yMin]}]
-    $inst setPlacementStatus PLACED
-    set box [$inst getBBox]
-    if {[$box xMin] != $cell_x || [$box yMin] != $row_y} {
-        error "eco1: [$inst getName] did not land on its site"
-    }
-    return $cost
 }
-
-# Find the point of a cell's placed connections
-# Scan and clock pins are left out, and so is every load of a net with more
-# than eight pins, whose driver alone counts.
-proc connection_point {inst} {
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [lsearch {CLK SE SI} [[$iterm getMTerm] getName]] >= 0} {
-            continue
-        }
-        set others [$net getITerms]
-        if {[llength $others] > 9} {
-            set others [list [$net getFirstOutput]]
-        }
-        foreach other $others {
-            if {$other eq "NULL" || $other eq $iterm || [[$other getInst] getPlacementStatus] eq "NONE"} {
-                continue
-            }
-            lassign [location [$other getInst]] x y
-            incr sum_x $x
-            incr sum_y $y
-            incr count
-        }
-    }
-    if {$count == 0} {
-        return {}
-    }
-    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
+if {[dict size $group_cells] == 0} {
+    error "eco1: the base has no spare cells"
 }
-
-# Place the new cells
-# The cell with the most placed connections goes first, so each cell is
-# drawn towards the base cells and then to the new cells placed before it.
-set unplaced $new_cells
-while {[llength $unplaced] > 0} {
-    set pick {}
-    foreach inst $unplaced {
-        set point [connection_point $inst]
-        if {[llength $point] > 0 && ([llength $pick] == 0 || [lindex $point 2] > [lindex $pick 1 2])} {
-            set pick [list $inst $point]
-        }
+set near_groups {}
+foreach group [lsort [dict keys $group_cells]] {
+    set point [centroid [dict get $group_cells $group]]
+    dict set group_point $group $point
+    set gap [expr {hypot([lindex $point 0] - [lindex $bridge_point 0], [lindex $point 1] - [lindex $bridge_point 1]) / $dbu}]
+    dict set group_distance $group $gap
+    if {$gap <= $spare_radius} {
+        lappend near_groups $group
     }
-    if {[llength $pick] == 0} {
-        error "eco1: [llength $unplaced] new cells have no placed connection"
-    }
-    lassign $pick inst point
-    set cost [place_near $inst {*}[lrange $point 0 1]]
-    puts [format "eco1: placed %s at %.2f %.2f um, %.2f um from its connections" [$inst getName] \
-        [expr {double([lindex [location $inst] 0]) / $dbu}] [expr {double([lindex [location $inst] 1]) / $dbu}] \
-        [expr {double($cost) / $dbu}]]
-    set unplaced [lsearch -all -inline -not -exact $unplaced $inst]
 }
+puts [format "eco1: %d spare groups, %d within %.0f um of the bridge at %.1f %.1f um: %s" [dict size $group_cells] \
+    [llength $near_groups] $spare_radius [expr {[lindex $bridge_point 0] / double($dbu)}] \
+    [expr {[lindex $bridge_point 1] / double($dbu)}] [join $near_groups {, }]]
 
 # Trace a clock net back to its port
 # Only clock buffers and inverters are passed, so a leaf behind a clock gate
@@ -541,114 +322,334 @@ proc clock_port {net} {
 
 # Read the chains
 # Each scan flop's SI is traced back through its link buffers to the flop or
-# port that feeds it. A chain belongs to the clock of its first flop.
-set chain_count 8
-set link_buffers [dict create]
-set next [dict create]
-set first_flop [dict create]
-foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch $new_flops $inst] >= 0} {
-        continue
-    }
-    set source [scan_source [[$inst findITerm SI] getNet]]
-    switch -- [lindex $source 0] {
-        flop {dict set next [lindex $source 1] $inst}
-        port {dict set first_flop [lindex $source 1] $inst}
-        default {error "eco1: the scan input of [$inst getName] is fed by neither a flop nor a port"}
-    }
-}
-set walk_flops [dict create]
-foreach cell [all_registers -clock [get_clocks clk_walk] -cells] {
-    dict set walk_flops [[sta::sta_to_db_inst $cell] getName] 1
-}
-foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-        set domain($inst) [expr {[dict exists $walk_flops [$inst getName]] ? "clk_walk" : "clk_cfg"}]
-    }
-}
-set lengths [dict create]
-set walk_leaves [dict create]
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set inst [dict get $first_flop "scan_in\[$chain\]"]
-    set members($chain) {}
-    while {1} {
-        lappend members($chain) $inst
-        set leaf [[$inst findITerm CLK] getNet]
-        if {![dict exists $walk_leaves [$leaf getName]]} {
-            dict set walk_leaves [$leaf getName] [expr {[clock_port $leaf] eq "clk_walk"}]
-        }
-        if {![dict exists $next $inst]} {
-            break
-        }
-        set inst [dict get $next $inst]
-    }
-    if {[dict exists $walk_flops [[lindex $members($chain) 0] getName]]} {
-        dict set lengths $chain [llength $members($chain)]
-    }
-}
-puts "eco1: chain lengths [join [lmap chain [lsort -integer [array names members]] {llength $members($chain)}] {, }],\
-clk_walk chains [join [dict keys $lengths] {, }]"
-
-# Put the new flops on the chains
-# Each flop goes to one of the shortest clk_walk chains, so the chains stay
-# within one flop of each other. Among those it takes the chain with a member
-# nearest to it on a leaf that no clock gate drives, goes behind that member,
-# never behind the last nor between a synchronizer's stages, and is clocked
-# from the member's leaf.
-set stitched {}
-foreach inst $new_flops {
-    set here [location $inst]
-    set shortest [tcl::mathfunc::min {*}[dict values $lengths]]
-    set before ""
-    dict for {chain length} $lengths {
-        if {$length != $shortest} {
+# port that feeds it.
+proc read_chains {} {
+    global link_buffers
+    set link_buffers [dict create]
+    set next [dict create]
+    set first [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} {
             continue
         }
-        foreach member [lrange $members($chain) 0 end-1] {
-            if {![dict get $walk_leaves [[[$member findITerm CLK] getNet] getName]]
-                    || [crossing_receiver $member]} {
-                continue
-            }
-            set gap [distance [location $member] $here]
-            if {$before eq "" || $gap < $best_gap} {
-                set before $member
-                set best_gap $gap
-                set best_chain $chain
-            }
+        set source [scan_source [[$inst findITerm SI] getNet]]
+        switch -- [lindex $source 0] {
+            flop {dict set next [lindex $source 1] $inst}
+            port {dict set first [lindex $source 1] $inst}
+            default {error "eco1: the scan input of [$inst getName] is fed by neither a flop nor a port"}
         }
     }
-    if {$before eq ""} {
-        error "eco1: no chain member on an ungated clk_walk leaf for [$inst getName]"
+    set chains {}
+    foreach port [lsort -dictionary [dict keys $first]] {
+        set inst [dict get $first $port]
+        set members {}
+        while {1} {
+            lappend members $inst
+            if {![dict exists $next $inst]} {
+                break
+            }
+            set inst [dict get $next $inst]
+        }
+        lappend chains $port $members
     }
-    dict incr lengths $best_chain
-    set after [dict get $next $before]
-    set link [[$after findITerm SI] getNet]
-    attach $inst SI $link
-    attach $after SI [pin_net [$inst findITerm QN] [$inst getName]_qn]
-    attach $inst SE [[$before findITerm SE] getNet]
-    attach $inst CLK [[$before findITerm CLK] getNet]
-    set index [lsearch -exact $members($best_chain) $before]
-    set members($best_chain) [linsert $members($best_chain) [expr {$index + 1}] $inst]
-    dict set next $before $inst
-    dict set next $inst $after
-    lappend stitched [list [$inst getName] $best_chain [$before getName] [[[$before findITerm CLK] getNet] getName] \
-        [expr {double($best_gap) / $dbu}]]
-    puts [format "eco1: %s on chain %d behind %s, leaf %s, %.1f um away" {*}[lindex $stitched end]]
+    return [list $chains $next]
+}
+lassign [read_chains] base_chains scan_next
+
+# Find the free spares
+# A gate is free while every input sits on its group's tie nets and its
+# output is open. A flop is free while D is tied low, and it takes logic only
+# on an ungated clk_walk leaf.
+proc tie_net {net} {
+    return [expr {$net ne "NULL" && [regexp {^spare_[0-9]+_(lo|hi)$} [$net getName]]}]
+}
+set free [dict create]
+set cell_group [dict create]
+dict for {group cells} $group_cells {
+    foreach inst $cells {
+        dict set cell_group $inst $group
+        set master [[$inst getMaster] getName]
+        set open 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && ![string match SDFH* $master] && ![tie_net [$iterm getNet]]} {
+                set open 0
+            }
+            if {[$iterm isOutputSignal] && ![string match SDFH* $master] && [$iterm getNet] ne "NULL"} {
+                set open 0
+            }
+        }
+        if {[string match SDFH* $master]} {
+            set open [expr {[tie_net [[$inst findITerm D] getNet]]
+                && [clock_port [[$inst findITerm CLK] getNet]] eq "clk_walk"}]
+        }
+        if {$open && ![regexp {^TIE} $master]} {
+            dict set free $inst [lindex [split $master _] 0]
+        }
+    }
+}
+puts "eco1: [dict size $free] free spare cells"
+
+# Place the change for binding
+# Each function is drawn to the base pins that it reads and drives and to
+# the functions next to it, which are moved in turn until their places
+# settle. Base nets count at their driver.
+proc source_point {symbol} {
+    global signals producer position
+    if {[dict exists $signals $symbol]} {
+        return [location [[driver_of [dict get $signals $symbol]] getInst]]
+    }
+    return [dict get $position [dict get $producer $symbol]]
 }
 
-# List the chains
-# The list has the form of the chain stage's report, one flop a line with
-# its chain, position, clock, leaf and name.
-set channel [open $report_dir/scan_chains.txt w]
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set clock $domain([lindex $members($chain) 0])
-    set position 0
-    foreach inst $members($chain) {
-        puts $channel "$chain $position $clock [[[$inst findITerm CLK] getNet] getName] [$inst getName]"
-        incr position
+proc load_points {symbol} {
+    global base_sinks consumers position
+    set points {}
+    if {[dict exists $base_sinks $symbol]} {
+        foreach iterm [dict get $base_sinks $symbol] {
+            lappend points [location [$iterm getInst]]
+        }
+    }
+    if {[dict exists $consumers $symbol]} {
+        foreach name [dict get $consumers $symbol] {
+            lappend points [dict get $position $name]
+        }
+    }
+    return $points
+}
+
+proc mean_point {points} {
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    return [list [expr {round($sum_x / [llength $points])}] [expr {round($sum_y / [llength $points])}]]
+}
+
+proc connection_points {name} {
+    global inputs output
+    set points {}
+    foreach {pin symbol} [dict get $inputs $name] {
+        lappend points [source_point $symbol]
+    }
+    return [concat $points [load_points [dict get $output $name]]]
+}
+
+set position [dict create]
+foreach name [dict keys $kind] {
+    dict set position $name $bridge_point
+}
+for {set pass 0} {$pass < 40} {incr pass} {
+    foreach name [dict keys $kind] {
+        dict set position $name [mean_point [connection_points $name]]
     }
 }
-close $channel
+
+# Bind a function to a spare
+set binding [dict create]
+proc bind {name inst} {
+    global binding free position
+    dict set binding $name $inst
+    dict unset free $inst
+    dict set position $name [location $inst]
+}
+
+proc free_of {master groups} {
+    global free cell_group
+    set found {}
+    dict for {inst type} $free {
+        if {$type eq $master && [lsearch -exact $groups [dict get $cell_group $inst]] >= 0} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc nearest {insts point} {
+    set best ""
+    foreach inst $insts {
+        set gap [distance [location $inst] $point]
+        if {$best eq "" || $gap < $best_gap} {
+            set best $inst
+            set best_gap $gap
+        }
+    }
+    return $best
+}
+
+# Bind the synchronizer
+# Both stages and the inverter between them go to one group, the one nearest
+# the loads of the second stage. The first stage takes a flop with a
+# successor on its chain, so no chain ends on it.
+set sync_best ""
+foreach group $near_groups {
+    set group_flops [free_of SDFHx1 [list $group]]
+    set group_inverters [free_of INVx1 [list $group]]
+    if {[llength $group_flops] < 2 || [llength $group_inverters] < 1} {
+        continue
+    }
+    set first_choice ""
+    foreach inst $group_flops {
+        if {[dict exists $scan_next $inst]} {
+            set first_choice $inst
+            break
+        }
+    }
+    if {$first_choice eq ""} {
+        continue
+    }
+    set second_choice [lindex [lsearch -all -inline -not -exact $group_flops $first_choice] 0]
+    set gap [distance [location $second_choice] [mean_point [load_points seen_n]]]
+    if {$sync_best eq "" || $gap < [lindex $sync_best 0]} {
+        set sync_best [list $gap $first_choice $second_choice [lindex $group_inverters 0]]
+    }
+}
+if {$sync_best eq ""} {
+    error "eco1: no spare group near the bridge has two free clk_walk flops and an inverter for the synchronizer"
+}
+lassign $sync_best gap first_choice second_choice inverter_choice
+bind first $first_choice
+bind second $second_choice
+bind first_inv $inverter_choice
+
+# Bind the other registers
+# Each goes to the free clk_walk spare flop nearest its loads.
+foreach {name register d q} $flops {
+    if {[dict exists $binding $name]} {
+        continue
+    }
+    set inst [nearest [free_of SDFHx1 $near_groups] [mean_point [load_points $q]]]
+    if {$inst eq ""} {
+        error "eco1: no free clk_walk spare flop near the bridge for $register"
+    }
+    bind $name $inst
+}
+
+# Bind the gates
+# The gate with the most bound or base connections goes first, each to the
+# nearest free spare of its type.
+set unbound [lmap {name master pins out} $gates {
+    if {[dict exists $binding $name]} continue
+    set name
+}]
+while {[llength $unbound] > 0} {
+    set pick ""
+    foreach name $unbound {
+        set known 0
+        foreach {pin symbol} [dict get $inputs $name] {
+            if {[dict exists $signals $symbol] || [dict exists $binding [dict get $producer $symbol]]} {
+                incr known
+            }
+        }
+        set out [dict get $output $name]
+        if {[dict exists $base_sinks $out]} {
+            incr known [llength [dict get $base_sinks $out]]
+        }
+        if {[dict exists $consumers $out]} {
+            foreach consumer [dict get $consumers $out] {
+                incr known [dict exists $binding $consumer]
+            }
+        }
+        if {$pick eq "" || $known > $pick_known} {
+            set pick $name
+            set pick_known $known
+        }
+    }
+    set inst [nearest [free_of [dict get $kind $pick] $near_groups] [mean_point [connection_points $pick]]]
+    if {$inst eq ""} {
+        error "eco1: no free [dict get $kind $pick] spare near the bridge for $pick"
+    }
+    bind $pick $inst
+    set unbound [lsearch -all -inline -not -exact $unbound $pick]
+}
+
+# Record the base layout
+set base_masters [dict create]
+set base_locations [dict create]
+foreach inst [$block getInsts] {
+    dict set base_masters [$inst getName] [[$inst getMaster] getName]
+    dict set base_locations [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Wire the spares
+# A used spare loses its dont_touch mark, and each tie net it leaves loses
+# its mark until routing is done, since odb refuses to connect a pin to a
+# dont_touch net. Every used spare carries an eco_stage property naming the
+# ECO, which make added_cells reads.
+global_route -start_incremental
+set touched [dict create]
+set tie_nets [dict create]
+
+proc attach {iterm net} {
+    global touched tie_nets
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        if {[$old isDoNotTouch]} {
+            dict set tie_nets [$old getName] 1
+            $old setDoNotTouch 0
+        }
+        dict set touched [$old getName] $old
+        $iterm disconnect
+    }
+    $iterm connect $net
+    dict set touched [$net getName] $net
+}
+
+proc use_spare {inst} {
+    $inst setDoNotTouch 0
+    if {[odb::dbStringProperty_find $inst eco_stage] eq "NULL"} {
+        odb::dbStringProperty_create $inst eco_stage eco1
+    }
+}
+
+# Nets of the registers' outputs are the spare flops' scan links, which
+# now feed the logic as well
+set nets [dict create]
+dict for {name net} $signals {
+    dict set nets $name $net
+}
+foreach {name register d q} $flops {
+    set inst [dict get $binding $name]
+    use_spare $inst
+    dict set nets $q [pin_net [$inst findITerm QN] [$inst getName]_qn]
+}
+foreach {name master pins out} $gates {
+    set net [odb::dbNet_create $block $bridge/eco1_$out]
+    if {$net eq "NULL"} {
+        error "eco1: net $bridge/eco1_$out exists already"
+    }
+    dict set nets $out $net
+}
+
+foreach {name master pins out} $gates {
+    set inst [dict get $binding $name]
+    use_spare $inst
+    foreach {pin symbol} $pins {
+        attach [$inst findITerm $pin] [dict get $nets $symbol]
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [tie_net [$iterm getNet]]} {
+            error "eco1: $name leaves [$inst getName]/[[$iterm getMTerm] getName] tied"
+        }
+    }
+    attach [$inst getFirstOutput] [dict get $nets $out]
+}
+foreach {name register d q} $flops {
+    attach [[dict get $binding $name] findITerm D] [dict get $nets $d]
+}
+dict for {symbol iterms} $base_sinks {
+    foreach iterm $iterms {
+        attach $iterm [dict get $nets $symbol]
+    }
+}
+puts "eco1: [dict size $binding] spares bound, [dict size $touched] nets touched"
+
+# Check that the chains are unchanged
+lassign [read_chains] eco_chains
+if {$eco_chains ne $base_chains} {
+    error "eco1: the scan chains changed"
+}
 
 # Run a script in an OpenROAD session of its own
 # Extraction rewrites the wires of the database it runs on, and a second
@@ -667,21 +668,14 @@ proc run_session {name script} {
     close $channel
     return [list $failed $log]
 }
-file mkdir $eco_dir/logs
 
-# Route the changed nets and write the layout
+# Route the changed nets
 # The router can stop on a pin that has lost its access point (DRT-1231),
 # also on a net that was not edited. That net's wires are destroyed too and
 # the route runs again.
-set fill_masters {}
-foreach vt {R L SL} {
-    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fill_masters ${name}_ASAP7_75t_$vt
-    }
-}
 set rerouted [dict create]
 proc route_changes {round} {
-    global block touched rerouted eco_dir flow_dir fill_masters
+    global block touched rerouted eco_dir flow_dir
     dict for {name net} $touched {
         if {[$block findNet $name] eq "NULL"} {
             continue
@@ -695,7 +689,6 @@ proc route_changes {round} {
     set touched [dict create]
     global_route -end_incremental
     sort_guides
-    filler_placement $fill_masters
     check_placement -verbose
     global_connect
     foreach category [$block getMarkerCategories] {
@@ -759,11 +752,11 @@ proc time_routed {round} {
 # List the end points that miss
 # Setup is timed with scan_en at 0 at SS, and hold with scan_en free at FF
 # and SS. Each miss carries the instances on its path.
-proc misses {hold_margin} {
+proc misses {setup_margin hold_margin} {
     set found {}
     set_case_analysis 0 [get_ports scan_en]
     foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100 \
-            -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+            -endpoint_path_count 1 -slack_max $setup_margin -sort_by_slack] {
         lappend found setup [get_full_name [get_property $path endpoint]] [get_property $path slack] \
             [path_instances $path]
     }
@@ -790,12 +783,13 @@ proc path_instances {path} {
 }
 
 # Tell whether the ECO touched a path
-# A path is touched where it passes a new cell or a net that the ECO
-# rerouted, clock leaves with new sinks included.
+# A path is touched where it passes a bound spare or a net that the ECO
+# rerouted.
 proc touched_path {insts} {
-    global new_cells rerouted
+    global binding rerouted hold_spares
+    set used [concat [dict values $binding] $hold_spares]
     foreach inst $insts {
-        if {[lsearch -exact $new_cells $inst] >= 0} {
+        if {[lsearch -exact $used $inst] >= 0} {
             return 1
         }
         foreach iterm [$inst getITerms] {
@@ -808,216 +802,131 @@ proc touched_path {insts} {
     return 0
 }
 
-# Route, time and repair
-# Only the paths that the ECO touched are repaired. A hold miss gets kit
-# hold cells at its end pin, sized to the shortfall and placed in free
-# sites beside the pin. A setup miss moves the new cells on its path to a
-# faster threshold voltage, which keeps their footprint. The changed nets
-# are routed again after a repair. A miss on an untouched path stops the
-# script if it is below 0.
-set hold_margin 3
-set delays {HB1xp67 17 HB2xp67 25 HB3xp67 33 HB4xp67 42}
-set hold_cells 0
-set swapped 0
+# Route, time and repair hold
+# Only the paths that the ECO touched are repaired, and only with free spare
+# hold cells and buffers, nearest the end pin first: HB1xp67 counts 17 ps at
+# FF and BUFx2 10 ps. Each is put in front of the end pin on a net of its
+# own. A miss on an untouched path stops the script if it is below 0, and so
+# does a touched setup miss, because a metal-only ECO cannot resize a cell.
+set setup_target 4.0
+set hold_margin 3.0
+set hold_delays {HB1xp67 17 BUFx2 10}
+set hold_spares {}
 for {set round 1} {1} {incr round} {
     route_changes $round
     time_routed $round
-    set found [misses $hold_margin]
     set repairs {}
-    foreach {check pin slack insts} $found {
+    foreach {check pin slack insts} [misses $setup_target $hold_margin] {
         set on_change [touched_path $insts]
         puts [format "eco1: round %d, %s %s %.1f ps, %s" $round $check $pin $slack \
             [expr {$on_change ? "touched by the ECO" : "not touched"}]]
-        if {$on_change} {
-            lappend repairs $check $pin $slack $insts
+        if {$check eq "setup" && ($on_change || $slack < $setup_target)} {
+            error "eco1: $pin is at [format %.1f $slack] ps of setup at SS, below the target of $setup_target ps"
+        } elseif {$on_change} {
+            lappend repairs $pin $slack
         } elseif {$slack < 0} {
             error "eco1: $pin misses $check by [expr {-$slack}] ps on a path that the ECO did not touch"
         }
     }
-    puts "eco1: round $round, [expr {[llength $repairs] / 4}] touched end points below their margin"
+    puts "eco1: round $round, [expr {[llength $repairs] / 2}] touched end points below the hold margin"
     if {[llength $repairs] == 0} {
         break
     }
     if {$round == 3} {
-        error "eco1: touched end points still miss after three rounds"
+        error "eco1: touched end points still miss hold after three rounds"
     }
-    map_fill
-    set before [instance_names]
-    set repaired [dict create]
-    foreach {check pin_name slack insts} $repairs {
-        if {[dict exists $repaired $pin_name]} {
-            continue
-        }
-        dict set repaired $pin_name 1
-        if {$check eq "setup"} {
-            set faster 0
-            foreach inst $insts {
-                set master [[$inst getMaster] getName]
-                if {[lsearch -exact $new_cells $inst] < 0
-                        || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} {
-                    continue
-                }
-                set next_master [[ord::get_db] findMaster $stem[dict get {R L L SL} $vt]]
-                $inst swapMaster $next_master
-                foreach iterm [$inst getITerms] {
-                    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-                        dict set touched [[$iterm getNet] getName] [$iterm getNet]
-                    }
-                }
-                incr swapped
-                incr faster
-            }
-            if {$faster == 0} {
-                error "eco1: $pin_name misses setup and no new cell on its path can be made faster"
-            }
-            continue
-        }
+    foreach {pin_name slack} $repairs {
+        set iterm [sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]]
         set shortfall [expr {$hold_margin - $slack}]
-        set cells {}
-        while {$shortfall > 42} {
-            lappend cells HB4xp67
-            set shortfall [expr {$shortfall - 42}]
-        }
-        foreach {cell delay} $delays {
-            if {$delay >= $shortfall} {
-                lappend cells $cell
-                break
-            }
-        }
-        set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
-        set iterm [sta::sta_to_db_pin $pin]
-        dict set touched [[$iterm getNet] getName] [$iterm getNet]
-        foreach cell $cells {
-            incr hold_cells
-            set name eco1_hold_$hold_cells
-            set existing [instance_names]
-            insert_buffer -buffer_cell ${cell}_ASAP7_75t_R -load_pins $pin -buffer_name $name -net_name ${name}_net
-            set inst ""
-            foreach candidate [$block getInsts] {
-                if {![dict exists $existing [$candidate getName]]} {
-                    set inst $candidate
+        while {$shortfall > 0} {
+            set candidates {}
+            dict for {inst type} $free {
+                if {[dict exists $hold_delays $type]} {
+                    lappend candidates $inst
                 }
             }
-            if {$inst eq ""} {
-                error "eco1: insert_buffer added no cell before $pin_name"
+            set spare [nearest $candidates [location [$iterm getInst]]]
+            if {$spare eq ""} {
+                error "eco1: no free spare buffer left for hold at $pin_name"
             }
-            lappend new_cells $inst
-            foreach buffer_pin [$inst getITerms] {
-                set net [$buffer_pin getNet]
-                if {$net ne "NULL" && ![$net isSpecial]} {
-                    dict set touched [$net getName] $net
-                }
-            }
-            lassign [location [$iterm getInst]] x y
-            place_near $inst $x $y
+            dict unset free $spare
+            lappend hold_spares $spare
+            use_spare $spare
+            odb::dbStringProperty_create $spare hold_stage eco1
+            set net [$iterm getNet]
+            set held [odb::dbNet_create $block $bridge/eco1_hold_[llength $hold_spares]]
+            attach [$spare findITerm A] $net
+            attach [$spare findITerm Y] $held
+            attach $iterm $held
+            set shortfall [expr {$shortfall - [dict get $hold_delays [lindex [split [[$spare getMaster] getName] _] 0]]}]
+            puts [format "eco1: %s of %s at %s, %.1f um away" [$spare getName] [dict get $cell_group $spare] $pin_name \
+                [expr {double([distance [location $spare] [location [$iterm getInst]]]) / $dbu}]]
         }
     }
-    mark_hold_cells $before eco1
-    global_connect
 }
 
-# Meet the setup target on the base's own paths
-# ECO 1's target is +4 ps of setup at SS. The repeatable base ends below it
-# on a path of its own that no new cell touches, so the repair above leaves
-# it. Each end point below the target, with 1 ps of margin, gets one
-# combinational base cell of its worst path moved to a faster threshold
-# voltage in place, nearest the end point first: the footprint, pins and
-# wires stay, so nothing is routed again and the routed database takes the
-# swap as it is. A swap that does not raise the end point's slack, or that
-# brings hold below its margin at either corner with scan_en free, is
-# undone. Hold cells and registers are never swapped. The script stops when
-# an end point is still below the target and no cell of its path helps.
-set setup_target 5.0
-set base_swaps {}
-proc worst_slack {delay scene} {
-    set path [lindex [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack] 0]
-    if {$path eq ""} {
-        error "eco1: no $delay path at the $scene corner"
+# Time the typical corner
+# load.tcl reads SS and FF, so TT hold is timed in a session of its own on
+# the routed database, with scan_en free.
+lassign [run_session eco1_typical [subst -nocommands {
+    set_thread_count $::env(THREADS)
+    foreach vt {LVT RVT SLVT} {
+        foreach group {AO INVBUF OA SIMPLE SEQ} {
+            set found [lsort -unique [lmap file [glob -nocomplain $lib_dir/asap7sc7p5t_\${group}_\${vt}_TT_nldm_*.lib*] {
+                file normalize [expr {[file type \$file] eq "link" ? [file join $lib_dir [file readlink \$file]] : \$file}]
+            }]]
+            if {[llength \$found] != 1} {
+                error "eco1: expected one \$group \$vt TT view, found [llength \$found]"
+            }
+            read_liberty [lindex \$found 0]
+        }
     }
-    return [get_property $path slack]
-}
-proc worst_hold {} {
-    unset_case_analysis [get_ports scan_en]
-    set worst [expr {min([worst_slack min fast], [worst_slack min slow])}]
+    read_liberty $lib_dir/fakeram_256x128.lib
+    read_liberty $lib_dir/fakeram7_256x34.lib
+    read_db $eco_dir/eco1_routed.odb
+    source $platform/setRC.tcl
+    read_spef $eco_dir/eco1_routed.spef
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+    puts "eco1: TT hold [format %.2f [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]] ps"
     set_case_analysis 0 [get_ports scan_en]
-    return $worst
+    puts "eco1: TT setup [format %.2f [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]] ps"
+}]] failed log
+if {$failed || ![regexp {eco1: TT hold (\S+) ps} $log match typical_hold]
+        || ![regexp {eco1: TT setup (\S+) ps} $log match typical_setup]} {
+    error "eco1: the TT timing session failed, see $eco_dir/logs/eco1_typical.log"
 }
+if {$typical_hold < 0} {
+    error "eco1: hold at TT is $typical_hold ps"
+}
+
+# Final timing
 set_case_analysis 0 [get_ports scan_en]
-set hold_before [worst_hold]
-set setup_before [worst_slack max slow]
-puts [format "eco1: setup target step, setup %.2f ps at SS, hold %.2f ps" $setup_before $hold_before]
-for {set step 1} {1} {incr step} {
-    set path [lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack] 0]
-    set slack [get_property $path slack]
-    if {$slack >= $setup_target} {
-        break
-    }
-    if {$step > 20} {
-        error "eco1: setup is still below the target after 20 swaps"
-    }
-    set end_pin [get_property $path endpoint]
-    set end_name [get_full_name $end_pin]
-    set candidates {}
-    foreach pin [lrange [[$path path] pins] 1 end] {
-        set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL" || $iterm eq ""} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isSequential]} {
-            break
-        }
-        set master [[$inst getMaster] getName]
-        if {![$iterm isOutputSignal] || [lsearch -exact $new_cells $inst] >= 0 || [regexp {^HB} $master]
-                || [regexp {(^|/)hold\d+$} [$inst getName]]
-                || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} {
-            continue
-        }
-        lappend candidates $inst [[ord::get_db] findMaster $stem[dict get {R L L SL} $vt]]
-    }
-    set swapped_here 0
-    foreach {inst faster} $candidates {
-        set master [$inst getMaster]
-        $inst swapMaster $faster
-        set after [get_property [lindex [find_timing_paths -path_delay max -scenes slow -to $end_pin] 0] slack]
-        set hold_after [worst_hold]
-        if {$after > $slack && $hold_after >= min($hold_margin, $hold_before)} {
-            puts [format "eco1: %s from %s to %s, %s %.2f to %.2f ps, hold %.2f ps" [$inst getName] \
-                [$master getName] [$faster getName] $end_name $slack $after $hold_after]
-            lappend base_swaps [list [$inst getName] [$master getName] [$faster getName] $end_name $slack $after]
-            set swapped_here 1
-            break
-        }
-        puts [format "eco1: %s to %s undone, %s %.2f to %.2f ps, hold %.2f ps" [$inst getName] \
-            [$faster getName] $end_name $slack $after $hold_after]
-        $inst swapMaster $master
-    }
-    if {!$swapped_here} {
-        error "eco1: $end_name is [format %.2f $slack] ps, below the setup target, and no base cell of its path helps"
-    }
+set final_setup {}
+foreach corner $corners {
+    lappend final_setup [lindex [corner_slack $corner max] 0]
 }
-set setup_after [worst_slack max slow]
-set hold_after [worst_hold]
 unset_case_analysis [get_ports scan_en]
-puts [format "eco1: setup target step done, %d base cells swapped, setup %.2f ps at SS, hold %.2f ps" \
-    [llength $base_swaps] $setup_after $hold_after]
+set final_hold {}
+foreach corner $corners {
+    lappend final_hold [lindex [corner_slack $corner min] 0]
+}
+puts [format "eco1: setup %.2f ps at SS, %.2f at TT, %.2f at FF; hold %.2f ps at SS, %.2f at TT, %.2f at FF" \
+    [lindex $final_setup 0] $typical_setup [lindex $final_setup 1] [lindex $final_hold 0] $typical_hold [lindex $final_hold 1]]
 
 # Write the layout
 # The database is written before extraction, which drops the router's
-# patches, as the final stage does.
-set swap_script ""
-foreach swap $base_swaps {
-    lassign $swap name from to
-    append swap_script [format {
-        set inst [[ord::get_db_block] findInst {%s}]
-        if {$inst eq "NULL" || [[$inst getMaster] getName] ne {%s}} {
-            error "eco1: %s is not the %s that the swap starts from"
-        }
-        $inst swapMaster [[ord::get_db] findMaster {%s}]} $name $from $name $from $to]
-}
+# patches, as the final stage does. The tie nets that still feed spares get
+# their dont_touch marks back.
+set tie_names [dict keys $tie_nets]
 lassign [run_session eco1_write [subst -nocommands {
     read_db $eco_dir/eco1_routed.odb
-    $swap_script
+    foreach name {$tie_names} {
+        set net [[ord::get_db_block] findNet \$name]
+        if {[llength [\$net getITerms]] > 1} {
+            \$net setDoNotTouch 1
+        }
+    }
     write_db $eco_dir/6_final.odb
     write_def $eco_dir/6_final.def
     set physical_only {}
@@ -1035,63 +944,231 @@ if {$failed} {
 }
 file copy -force $eco_dir/eco1_routed.spef $eco_dir/6_final.spef
 
-# Check that the base cells kept their places and sizes
-# Only the setup target step's swaps may change a base cell's master.
+# Compare the written layout with the base
+# Both are read into databases of their own. Every cell, fill and taps
+# included, must keep its name, master, place and orientation.
+proc read_block {path} {
+    set db [odb::dbDatabase_create]
+    odb::read_db $db $path
+    return [[$db getChip] getBlock]
+}
+set base_block [read_block $pnr_dir/6_final.odb]
+set eco_block [read_block $eco_dir/6_final.odb]
+set added 0
+set removed 0
 set moved 0
 set resized 0
-set removed 0
-set swap_masters [dict create]
-foreach swap $base_swaps {
-    dict set swap_masters [lindex $swap 0] [lindex $swap 2]
-}
-dict for {name master} $base_masters {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        incr removed
-    } elseif {[dict exists $swap_masters $name] && [[$inst getMaster] getName] eq [dict get $swap_masters $name]} {
-        if {[$inst getLocation] ne [dict get $base_locations $name]} {
-            incr moved
-        }
-    } elseif {[[$inst getMaster] getName] ne $master} {
+foreach inst [$eco_block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $base_masters $name]} {
+        incr added
+        continue
+    }
+    if {[[$inst getMaster] getName] ne [dict get $base_masters $name]} {
         incr resized
-    } elseif {[$inst getLocation] ne [dict get $base_locations $name]} {
+    }
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [dict get $base_locations $name]} {
         incr moved
     }
 }
-if {$moved + $resized + $removed > 0} {
-    error "eco1: base cells changed: $moved moved, $resized resized, $removed removed"
+set removed [expr {[dict size $base_masters] - ([llength [$eco_block getInsts]] - $added)}]
+if {$added + $removed + $moved + $resized > 0} {
+    error "eco1: cells changed: $added added, $removed removed, $moved moved, $resized resized"
 }
+
+# Compare the shapes of each layer
+# A net's wire is read as its sequence of paths, points, vias and patches,
+# and each element counts on its layer, a via on its cut and both metals.
+# Special wires count box by box. A layer whose elements differ in any net
+# needs a new mask. The count errs towards a change: equal shapes written in
+# another order count as one, and so does a via enclosure that lies inside a
+# pin. A patch counts by its place alone, since odb gives its size only by
+# reference.
+set via_layers [dict create]
+proc via_layers {via} {
+    global via_layers
+    set key [$via getName]
+    if {![dict exists $via_layers $key]} {
+        dict set via_layers $key [lsort -unique [lmap box [$via getBoxes] {[$box getTechLayer] getName}]]
+    }
+    return [dict get $via_layers $key]
+}
+
+set decoder [odb::dbWireDecoder]
+proc layer_shapes {net} {
+    global decoder
+    set shapes [dict create]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        $decoder begin $wire
+        set layer ""
+        while {1} {
+            set op [$decoder next]
+            if {$op == $odb::dbWireDecoder_END_DECODE} {
+                break
+            }
+            switch -- $op \
+                $odb::dbWireDecoder_PATH - $odb::dbWireDecoder_JUNCTION - $odb::dbWireDecoder_SHORT - \
+                $odb::dbWireDecoder_VWIRE {
+                    set layer [[$decoder getLayer] getName]
+                    dict lappend shapes $layer "path $op"
+                } \
+                $odb::dbWireDecoder_POINT {
+                    dict lappend shapes $layer [$decoder getPoint]
+                } \
+                $odb::dbWireDecoder_POINT_EXT {
+                    dict lappend shapes $layer [$decoder getPoint_ext]
+                } \
+                $odb::dbWireDecoder_TECH_VIA - $odb::dbWireDecoder_VIA {
+                    set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+                    foreach via_layer [via_layers $via] {
+                        dict lappend shapes $via_layer "via [$via getName]"
+                    }
+                    set layer [[$decoder getLayer] getName]
+                } \
+                $odb::dbWireDecoder_RECT {
+                    dict lappend shapes $layer rect
+                }
+        }
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            set coordinates [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            if {[$box isVia]} {
+                set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                foreach via_layer [via_layers $via] {
+                    dict lappend shapes $via_layer "via [$via getName] $coordinates"
+                }
+            } else {
+                dict lappend shapes [[$box getTechLayer] getName] $coordinates
+            }
+        }
+    }
+    return $shapes
+}
+
+set mask_layers {V0 M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9}
+set changed_layers [dict create]
+set changed_nets [dict create]
+set net_names [dict create]
+foreach side [list $base_block $eco_block] {
+    foreach net [$side getNets] {
+        dict set net_names [$net getName] 1
+    }
+}
+foreach name [lsort [dict keys $net_names]] {
+    set before [$base_block findNet $name]
+    set after [$eco_block findNet $name]
+    set shapes_before [expr {$before eq "NULL" ? {} : [layer_shapes $before]}]
+    set shapes_after [expr {$after eq "NULL" ? {} : [layer_shapes $after]}]
+    foreach layer [lsort -unique [concat [dict keys $shapes_before] [dict keys $shapes_after]]] {
+        set old [expr {[dict exists $shapes_before $layer] ? [dict get $shapes_before $layer] : {}}]
+        set new [expr {[dict exists $shapes_after $layer] ? [dict get $shapes_after $layer] : {}}]
+        if {$old ne $new} {
+            dict incr changed_layers $layer
+            dict set changed_nets $name 1
+        }
+    }
+}
+foreach layer [dict keys $changed_layers] {
+    if {[lsearch -exact $mask_layers $layer] < 0} {
+        error "eco1: shapes changed on $layer, which is no metal or via layer"
+    }
+}
+set masks {}
+foreach layer $mask_layers {
+    if {[dict exists $changed_layers $layer]} {
+        lappend masks $layer
+    }
+}
+puts "eco1: shapes changed in [dict size $changed_nets] nets, masks [join $masks {, }]"
 
 # Report
 report_stage eco1
 report_scan_links eco1 [scan_links]
-set channel [open $report_dir/eco1.txt w]
-puts $channel "eco1, functional ECO on $pnr_dir/6_final.odb\n"
-puts $channel "cells added         [llength $new_cells]"
-puts $channel "  of them hold      $hold_cells"
-puts $channel "new cells made faster  $swapped"
-puts $channel "base cells moved    $moved"
-puts $channel "base cells resized  $resized, besides the setup target's swaps"
-puts $channel "base cells swapped for the setup target  [llength $base_swaps]"
-puts $channel "base cells removed  $removed"
-puts $channel "fillers removed     $fillers_removed"
-puts $channel "nets rerouted       [dict size $rerouted]"
-puts $channel "routing rounds      $round\n"
-puts $channel "new flops on the chains"
-foreach item $stitched {
-    puts $channel [format "  %s on chain %d behind %s, leaf %s, %.1f um away" {*}$item]
+
+# List the chains
+# The list has the form of the chain stage's report, one flop a line with
+# its chain, position, clock, leaf and name.
+set walk_flops [dict create]
+foreach cell [all_registers -clock [get_clocks clk_walk] -cells] {
+    dict set walk_flops [[sta::sta_to_db_inst $cell] getName] 1
 }
-puts $channel [format "\nsetup target step: setup %.2f ps at SS before, %.2f after; hold %.2f ps before, %.2f after" \
-    $setup_before $setup_after $hold_before $hold_after]
-foreach swap $base_swaps {
-    puts $channel [format "  %s from %s to %s, %s %.2f to %.2f ps" {*}$swap]
-}
-puts $channel "\nnew cells"
-foreach inst $new_cells {
-    lassign [location $inst] x y
-    puts $channel [format "  %-50s %-22s %8.2f %8.2f" [$inst getName] [[$inst getMaster] getName] \
-        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+set channel [open $report_dir/scan_chains.txt w]
+set chain 0
+foreach {port members} $eco_chains {
+    set clock [expr {[dict exists $walk_flops [[lindex $members 0] getName]] ? "clk_walk" : "clk_cfg"}]
+    set position_on_chain 0
+    foreach inst $members {
+        puts $channel "$chain $position_on_chain $clock [[[$inst findITerm CLK] getNet] getName] [$inst getName]"
+        incr position_on_chain
+    }
+    incr chain
 }
 close $channel
+
+# Write the binding report
+# The distance is from the spare's centre to the centre of its loads, scan
+# inputs left out, in um along x plus y.
+proc load_distance {inst} {
+    global dbu
+    set points {}
+    foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+            lappend points [location [$iterm getInst]]
+        }
+    }
+    if {[llength $points] == 0} {
+        return {0.0 0}
+    }
+    return [list [expr {double([distance [location $inst] [mean_point $points]]) / $dbu}] [llength $points]]
+}
+
+set channel [open $report_dir/eco1_binding.txt w]
+puts $channel "eco1 on spare cells of $pnr_dir/6_final.odb\n"
+puts $channel [format "%-52s %-18s %-20s %-9s %9s %5s" function spare master group "to loads" loads]
+foreach name [concat [lmap {name register d q} $flops {set name}] [lmap {name master pins out} $gates {set name}]] {
+    set inst [dict get $binding $name]
+    set label [expr {[dict exists $register_name $name] ? [dict get $register_name $name] : "$bridge/eco1_$name"}]
+    lassign [load_distance $inst] gap loads
+    puts $channel [format "%-52s %-18s %-20s %-9s %9.1f %5d" $label [$inst getName] [[$inst getMaster] getName] \
+        [dict get $cell_group $inst] $gap $loads]
+}
+puts $channel "\nhold spares"
+foreach inst $hold_spares {
+    lassign [load_distance $inst] gap loads
+    puts $channel [format "%-52s %-18s %-20s %-9s %9.1f %5d" hold [$inst getName] [[$inst getMaster] getName] \
+        [dict get $cell_group $inst] $gap $loads]
+}
+puts $channel "\nspare groups used"
+foreach group [lsort -unique [lmap inst [concat [dict values $binding] $hold_spares] {dict get $cell_group $inst}]] {
+    puts $channel [format "  %s %5.1f um from the bridge" $group [dict get $group_distance $group]]
+}
+puts $channel "\nshapes by layer against the base"
+foreach layer $mask_layers {
+    puts $channel [format "  %-3s %s" $layer [expr {[dict exists $changed_layers $layer] ?
+        "changed in [dict get $changed_layers $layer] nets" : "unchanged"}]]
+}
+puts $channel "\nmasks changed: [llength $masks] ([join $masks {, }])"
+close $channel
+
+set channel [open $report_dir/eco1.txt w]
+puts $channel "eco1, metal-only ECO on $pnr_dir/6_final.odb\n"
+puts $channel "cells added         $added"
+puts $channel "cells removed       $removed"
+puts $channel "cells moved         $moved"
+puts $channel "cells resized       $resized"
+puts $channel "spares bound        [dict size $binding]"
+puts $channel "spares for hold     [llength $hold_spares]"
+puts $channel "nets touched        [dict size $rerouted]"
+puts $channel "nets with new shapes  [dict size $changed_nets]"
+puts $channel "routing rounds      $round"
+puts $channel "masks changed       [join $masks {, }]\n"
+puts $channel [format "setup, func: %.2f ps at SS, %.2f at TT, %.2f at FF" [lindex $final_setup 0] $typical_setup \
+    [lindex $final_setup 1]]
+puts $channel [format "hold, scan_en free: %.2f ps at SS, %.2f at TT, %.2f at FF" [lindex $final_hold 0] $typical_hold \
+    [lindex $final_hold 1]]
+close $channel
 puts [exec cat $report_dir/eco1.txt]
+puts [exec cat $report_dir/eco1_binding.txt]
 file delete $eco_dir/eco1_placed.odb

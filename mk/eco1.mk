@@ -8,9 +8,10 @@ ECO1_PATCH := eco/eco1_ack_write.patch
 ECO1_EXTRA_PATCH ?=
 ECO1_SOURCES := $(shell find rtl tb tests model -type f | LC_ALL=C sort)
 # The run of record of the ECO layout, named in the head of its views
-ECO1_HANDOFF_RUN ?= 15
+ECO1_HANDOFF_RUN ?= 17
 
-.PHONY: eco1_src eco1_synth eco1 eco1_gds eco1_handoff eco1_check_views eco1_update_views eco1_checks eco1_regs_bridge
+.PHONY: eco1_src eco1_synth eco1 eco1_gds eco1_handoff eco1_check_views eco1_update_views eco1_checks eco1_regs_bridge \
+	eco1_added_cells
 
 # Record the extra patch, rewritten only when it changes
 $(BUILD)/stamps/eco1_src_parameters.txt: FORCE
@@ -68,6 +69,7 @@ $(ECO1_SYNTH)/stat.txt $(ECO1_SYNTH)/area.txt: $(ECO1_SYNTH)/chinle_ptw.v
 eco1_synth: $(ECO1_SYNTH)/chinle_ptw.v
 
 # Run the ECO script on the release database
+# The script binds spare cells of the base and changes only metal and vias.
 # PNR_DIR names the base's folder, which the script reads and never writes.
 # The outputs are removed when the script fails, because it writes the
 # database before extraction and a later failure would leave it looking done.
@@ -92,14 +94,26 @@ $(ECO1_DB): $(BUILD)/stamps/eco1_layout.sha256 $(BUILD)/pnr/6_final.odb $(PLATFO
 
 $(filter-out $(ECO1_DB),$(ECO1_OUTPUTS)): $(ECO1_DB)
 
-# Stream the GDS as the base's is streamed
-$(ECO1_DIR)/6_final.gds: $(BUILD)/stamps/pnr_gds.sha256 $(ECO1_DIR)/6_final.def $(PLATFORM)/.done
+# Stream the GDS as the base's is streamed, and list the masks it changes
+# Each metal and via layer is compared flat with the base's GDS, and the
+# list goes to reports/eco1_masks.txt.
+$(eval $(call content_stamp,eco1_masks,scripts/compare_masks.py))
+
+$(ECO1_DIR)/6_final.gds: $(BUILD)/stamps/pnr_gds.sha256 $(BUILD)/stamps/eco1_masks.sha256 $(ECO1_DIR)/6_final.def \
+		$(BUILD)/pnr/6_final.gds $(PLATFORM)/.done
 	@echo "eco1: streaming $@, log in $(ECO1_DIR)/logs/6_gds.log"
 	@$(KLAYOUT) -zz -rd platform=$(PLATFORM) -rd def_file=$(ECO1_DIR)/6_final.def \
 		-rd out_file=$(@:.gds=.new.gds) -r scripts/stream_gds.py > $(ECO1_DIR)/logs/6_gds.log 2>&1 || { \
 		tail -20 $(ECO1_DIR)/logs/6_gds.log; rm -f $(@:.gds=.new.gds); echo "eco1: GDS stream failed"; exit 1; }
-	@mv $(@:.gds=.new.gds) $@
 	@tail -3 $(ECO1_DIR)/logs/6_gds.log
+	@mv $(@:.gds=.new.gds) $@
+	@echo "eco1: comparing the masks with $(BUILD)/pnr/6_final.gds, log in $(ECO1_DIR)/logs/6_masks.log"
+	@mkdir -p $(ECO1_DIR)/reports
+	@$(KLAYOUT) -zz -rd base_gds=$(BUILD)/pnr/6_final.gds -rd eco_gds=$@ \
+		-rd out_file=$(ECO1_DIR)/reports/eco1_masks.txt -r scripts/compare_masks.py > $(ECO1_DIR)/logs/6_masks.log 2>&1 || { \
+		tail -20 $(ECO1_DIR)/logs/6_masks.log; rm -f $@ $(ECO1_DIR)/reports/eco1_masks.txt; \
+		echo "eco1: mask comparison failed"; exit 1; }
+	@tail -1 $(ECO1_DIR)/logs/6_masks.log
 
 eco1: $(ECO1_DB)
 eco1_gds: $(ECO1_DIR)/6_final.gds
@@ -120,12 +134,33 @@ eco1_check_views:
 eco1_update_views:
 	@$(MAKE) --no-print-directory update_views $(ECO1_HANDOFF)
 
+# Count the cells of the ECO layout against the base
+# A metal-only ECO adds, removes and resizes nothing, and the count lists the
+# spares that it bound. The status is kept past tee, because /bin/sh has no
+# pipefail.
+eco1_added_cells: $(ECO1_DB)
+	@mkdir -p $(ECO1_DIR)/checks
+	@rm -f $(ECO1_DIR)/checks/added_cells.status
+	@{ BEFORE_DB=$(BUILD)/pnr/6_final.odb AFTER_DB=$(ECO1_DB) \
+		openroad -no_init -no_splash -exit -threads 1 scripts/added_cells.tcl 2>&1; \
+		echo $$? > $(ECO1_DIR)/checks/added_cells.status; } | tee $(ECO1_DIR)/checks/added_cells.txt
+	@status=$$(cat $(ECO1_DIR)/checks/added_cells.status); rm -f $(ECO1_DIR)/checks/added_cells.status; \
+	if [ "$$status" != 0 ]; then echo "FAIL eco1_added_cells: see $(ECO1_DIR)/checks/added_cells.txt"; exit 1; fi; \
+	for line in "added in all +0 " "resized, threshold voltage only +0 " "resized, drive strength or function +0 " \
+		"removed +0 "; do \
+		grep -Eq "^$$line" $(ECO1_DIR)/checks/added_cells.txt || { \
+			echo "FAIL eco1_added_cells: the count does not show '$$line' for the ECO layout"; exit 1; }; \
+	done; \
+	echo "eco1_added_cells: PASS, no cell added, removed or resized"
+
 # Run the project's own checks on the ECO layout, keeping every verdict
 # The four-state reset check simulates the patched netlist, as the base's
 # simulates its own. The floorplan check keeps the base's synthesized area,
 # because the floorplan is the base's.
 eco1_checks: $(ECO1_DB) $(ECO1_DIR)/6_final.gds $(ECO1_SYNTH)/chinle_ptw.v
 	@status=0; \
+	echo "eco1_checks: cells against the base"; \
+	$(MAKE) --no-print-directory eco1_added_cells || status=1; \
 	echo "eco1_checks: memory release"; \
 	scripts/check_memory_release.sh $(PLATFORM) $(ECO1_SYNTH)/chinle_ptw.v $(ECO1_DIR)/6_final.v || status=1; \
 	echo "eco1_checks: floorplan and scan targets"; \
@@ -164,9 +199,12 @@ eco1_rule: $(ECO1_DIR)/src.done
 		tail -1 $(abspath $(ECO1_DIR))/ack_write_rule/$$task/status; \
 	done
 
-# Draw the ECO's cells in red over the bridge's corner of the layout
+# Draw the ECO's spares in red over the bridge's corner of the layout
+# The spares are read from the binding report, since their names follow
+# the base.
 ECO1_PICTURE ?= runs/images/eco1_run$(ECO1_HANDOFF_RUN).png
-ECO1_CELLS := eco1_|replay_pending|level_taken|acknowledged_since|u_cfg_ack_sync
 .PHONY: eco1_picture
 eco1_picture: $(ECO1_DIR)/6_final.def
-	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(PLATFORM) $< $(ECO1_PICTURE) '$(ECO1_CELLS)' 0 75 45 113.13
+	@cells=$$(awk '$$2 ~ /^spare_[0-9]+_/ {print $$2}' $(ECO1_DIR)/reports/eco1_binding.txt | paste -sd'|'); \
+	[ -n "$$cells" ] || { echo "eco1_picture: no bound spares in $(ECO1_DIR)/reports/eco1_binding.txt"; exit 1; }; \
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(PLATFORM) $< $(ECO1_PICTURE) "^($$cells)$$" 0 75 45 113.13

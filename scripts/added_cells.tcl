@@ -102,6 +102,15 @@ foreach inst [$after getInsts] {
 }
 puts "added_cells: [dict size $spares] spare cells after"
 
+# Find the kept cells that an ECO bound
+# A metal-only ECO marks the spare cells that it uses, which keep their names.
+set bound {}
+foreach name [lsort -dictionary [dict keys $eco_marks]] {
+    if {[dict exists $masters(before) $name]} {
+        lappend bound $name
+    }
+}
+
 # Name the hold stage of a cell
 # The kit's HB cells are kept for hold repair alone, so every HB cell is a
 # hold cell. Databases from before the mark carry only the cell names. A cell
@@ -674,6 +683,13 @@ foreach base [lsort [dict keys $spare_counts]] {
 }
 puts [format "%-40s %8d %8d" "spare cells" [dict size $spares] $spare_in_use]
 puts [format "added_cells: spare cells %d, area %.2f um2, %d in use" [dict size $spares] $spare_area $spare_in_use]
+
+# Print the kept cells that an ECO bound
+puts ""
+puts "added_cells: [llength $bound] kept cells bound by an ECO"
+foreach name $bound {
+    puts [format "  %-44s %-24s %s" $name [[dict get $masters(after) $name] getName] [dict get $eco_marks $name]]
+}
 
 # Print the total
 puts ""

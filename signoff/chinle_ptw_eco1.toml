@@ -9,17 +9,17 @@ synth = "build/eco1/synth/chinle_ptw.v"
 odb = "build/eco1/6_final.odb"
 gds = "build/eco1/6_final.gds"
 
-# release 1.2 layout
+# release 1.4 base layout, run 16
 [frozen]
 start = "build/pnr/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "ECO 1 only adds cells and wires to the routed layout of release 1.2, so the chip keeps the block's ports, pins, pin order and outline, and no placed cell moves"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+reason = "ECO 1 binds spare cells of the release 1.4 base layout (run 16) and changes only its metal and via layers, so the block keeps its ports, pins, pin order, outline and clock tree, and every cell, fill included, keeps its master and place"
 
 # acknowledge into clk_walk
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_bridge.cfg_ack"]
-reason = "cfg_ack enters clk_walk through u_cfg_bridge.u_cfg_ack_sync, a two-flop ptw_sync"
+reason = "cfg_ack enters clk_walk through the two-flop ptw_sync u_cfg_bridge.u_cfg_ack_sync of the patched RTL, whose stages are bound to the two clk_walk spare flops of one spare group and keep the spare names"
 
 # released faults, planted in rtl/ and carried into the copy
 [[fault]]
@@ -38,10 +38,10 @@ name = "eco1_reverted_bridge"
 build = "make eco1_src ECO1_EXTRA_PATCH=tests/faults/eco1_reverted_bridge.patch"
 fails = "bench"
 
-# cells of the ECO, hold cells included
+# a metal-only ECO, hold cells included
 [[goal]]
 figure = "cells_added"
-max = 60
+max = 0
 
 [[goal]]
 figure = "cells_removed"
@@ -49,6 +49,10 @@ max = 0
 
 [[goal]]
 figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
 max = 0
 
 # timing after the ECO

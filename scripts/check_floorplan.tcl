@@ -420,7 +420,8 @@ result chain_cover [expr {$chained == $scan_flops}] "$chained of $scan_flops sca
 # full mix, its gates and tie cells are dont_touch and its flops are not,
 # every spare flop is on a chain (counted above) and clocked from its clock's
 # root net, and at least five groups lie within 30 um of the register port
-# bridge, each with two spare flops on clk_cfg.
+# bridge, each with two spare flops on clk_cfg. A gate whose output drives a
+# net has been bound by an ECO, which clears its mark to rewire it.
 set spare_mix {SDFHx1 2 INVx1 4 NAND2x1 2 NOR2x1 2 AND2x2 2 OR2x2 2 AOI22x1 1 OAI22x1 1
     AO21x1 1 OA21x2 1 BUFx2 1 HB1xp67 1 TIEHIx1 1 TIELOx1 1}
 set groups [dict create]
@@ -439,6 +440,7 @@ foreach inst [$block getInsts] {
     }
 }
 set spare_problems {}
+set spares_in_use 0
 set near_bridge 0
 set spare_cells 0
 foreach group [lsort [dict keys $groups]] {
@@ -464,6 +466,9 @@ foreach group [lsort [dict keys $groups]] {
             } elseif {$clock_port ne "clk_walk" && ![info exists domain($inst)]} {
                 lappend spare_problems "[$inst getName] is on no clock"
             }
+        } elseif {[$inst getFirstOutput] ne "NULL" && [[$inst getFirstOutput] getNet] ne "NULL"
+                && ![regexp {^TIE} $base]} {
+            incr spares_in_use
         } elseif {![$inst isDoNotTouch]} {
             lappend spare_problems "[$inst getName] is not dont_touch"
         }
@@ -487,7 +492,7 @@ foreach group [lsort [dict keys $groups]] {
     }
 }
 result spare_groups [expr {[dict size $groups] >= 30 && [llength $spare_problems] == 0}] \
-    "[dict size $groups] groups, $spare_cells cells[expr {[llength $spare_problems] ? ", [join [lrange $spare_problems 0 4] {; }]" : ""}]"
+    "[dict size $groups] groups, $spare_cells cells, $spares_in_use gates in use[expr {[llength $spare_problems] ? ", [join [lrange $spare_problems 0 4] {; }]" : ""}]"
 result spare_bridge [expr {$near_bridge >= 5}] "$near_bridge groups within 30 um of the register port bridge"
 
 # Verdict

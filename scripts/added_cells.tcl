@@ -246,7 +246,8 @@ foreach key {hold_kept vt size gate removed} {
 }
 set held_before 0
 dict for {name old} $masters(before) {
-    if {[dict exists $spares $name] && [dict exists $masters(after) $name] && [dict get $masters(after) $name] eq $old} {
+    if {[dict exists $spares $name] && [dict exists $masters(after) $name]
+            && [[dict get $masters(after) $name] getName] eq [$old getName]} {
         continue
     }
     if {![dict exists $masters(after) $name]} {

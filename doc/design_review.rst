@@ -4,9 +4,10 @@ Chinle-PTW design review
 Readers who had only the requirements and the plan worked concrete cases
 through the plan and reported each fault that they could demonstrate with
 a failing case. The plan was then fixed, and the revised plan went through
-the same kind of review, which added rows R2-1 to R2-6, and the plan for
-release 1.2 added rows R3-1 to R3-5. Entries marked
-planned name a test or run that does not exist yet.
+the same kind of review, which added rows R2-1 to R2-6. The plans for
+release 1.2, 1.3 and 1.4 added rows R3-1 to R3-5, R4-1 to R4-6 and R5-1
+to R5-6. Entries marked planned name a test or run that does not exist
+yet.
 
 .. list-table::
    :header-rows: 1
@@ -403,6 +404,68 @@ planned name a test or run that does not exist yet.
      - The interface requires ``cfg_req`` low from the fall of
        ``rst_cfg_n`` until the reset ends.
      - Interface text. The bench keeps to it.
+   * - R5-1
+     - serious
+     - 25 to 35 groups on a uniform grid give one group for each 580 to
+       810 um² (a pitch of 24 to 29 um). The register port bridge sits in
+       the north-west corner between the west and north core edges and
+       data pair 0, so only about 2,080 um² of cell area lies within
+       30 um of it, which holds two to five groups. ECO 1 mapped to spare
+       types needs about 29 gates and 5 flops, so it needs at least five
+       groups there.
+     - Groups of 22 cells (four INVx1 and two each of NAND2, NOR2, AND2
+       and OR2 among them) on a grid of 27.3 um x 21.8 um tiles, and a
+       local cluster that brings the groups within 30 um of the bridge to
+       six (*Chinle-PTW specification*, Spare cells).
+     - ``flow/spares.tcl`` report and ``check_floorplan`` (spare_bridge)
+       on run 16. ECO 1's binding report, run 17.
+   * - R5-2
+     - serious
+     - With the west-end groups on ``clk_cfg`` for changes on the cfg
+       side, the groups beside the bridge leave zero to two ``clk_walk``
+       flops within reach. All five of ECO 1's flops are on ungated
+       ``clk_walk``, and ``[frozen]`` keeps ``clock_tree``, so a spare
+       cannot be clocked again.
+     - Every group has two ``clk_walk`` flops, and each group beside the
+       bridge has two more on ``clk_cfg``.
+     - ``check_floorplan`` (spare_groups) on run 16. ECO 1's binding
+       report and sign-off's frozen check with ``clock_tree`` kept, run 17.
+   * - R5-3
+     - serious
+     - The chain order ends a chain on the flop nearest its scan output.
+       A spare with D tied low always qualifies, and the spares below the
+       bridge are the nearest flops to the west-edge scan outputs. If
+       ECO 1 binds ``u_cfg_ack_sync``'s first stage to such a spare, the
+       first stage drives ``scan_out`` and crossings fails, and a
+       metal-only ECO cannot stitch the chain again.
+     - No chain ends on a spare flop, and the ECO binds a first stage only
+       to a spare with a successor on its chain.
+     - ``check_floorplan`` (chain_N) on runs 16 and 17, seen to fail on a
+       copy whose last flop of chain 0 was marked a spare. Crossings on
+       the ECO layout, run 17.
+   * - R5-4
+     - minor
+     - Spares stitched only in the restitch after the tree fail CI's chain
+       cover check on the placed database, and stop the restitch on an
+       unconnected SI.
+     - The spares are made before the chains are first stitched and are
+       reordered by the restitch.
+     - CI's floorplan and scan check on the placed database (chain_cover,
+       7,142 of 7,142 scan flops, run 16).
+   * - R5-5
+     - minor
+     - Spare cells made from a table keyed by odb handle take ids in
+       memory order, the fault that made release 1.2 unrepeatable.
+     - Cells and nets are made in grid order and then in a fixed cell
+       order, and named by that order.
+     - Database and GDS checksums of two clean builds, runs 16 and 18.
+   * - R5-6
+     - minor
+     - Binding each flop to its nearest spare can split a synchronizer's
+       two stages across groups (run 14 had them on leaves 6 and 119).
+     - Both stages and the inverter between them are bound within one
+       group.
+     - ECO 1's binding report, run 17.
    * - M-1
      - minor
      - Found by the message model. After a walk reset alone the in-flight

@@ -423,6 +423,15 @@ are resized. A leaf whose registers all arrive over 25 ps before the
 register mean then gets a delay buffer, and one whose registers all
 arrive over 25 ps after it has its driver upsized.
 
+The builder's estimate of a leaf's slew can be far from its routed slew
+where a leaf reaches round a macro: in the first build of run 16 it hung
+the spare flops east of the tag macros on a leaf driven from the channel
+between them, and the routed leaf gave 80 ps at TT. The base ECO rounds
+therefore split every leaf with a flop clock pin over 55 ps at SS on the
+extracted layout. Its sinks are parted in two by their places, and the
+part farther from the driver gets a copy of the driver at its centroid,
+fed from the same net, so both parts stay at the same level of the tree.
+
 Each macro pair is clocked early by design: 60 ps before the mean
 arrival at the registers at SS (about 38 ps at FF), within 20 ps either
 way. That covers most of the 50 ps of hold at the macro inputs, so hold
@@ -1006,27 +1015,54 @@ core.
 Release 1.3 changes the register port bridge (Register accesses across a
 walk reset) by a functional ECO, and the frozen RTL stays as it is.
 ``eco/eco1_ack_write.patch`` holds the change, and make applies it to a
-copy of the sources in ``build/eco1/src``. ``flow/eco1.tcl`` applies the
-same logic to the routed base layout: it finds each net from a named
-register, places every new cell in filler sites beside its connections,
-puts the five new scan flops on five of the shortest ``clk_walk`` chains,
-routes the changed nets and writes the layout before extraction. On the
-paths that it touched, it repairs hold misses on the extracted layout with
-the kit's hold cells to a margin of 3 ps at SS and FF, and setup misses by
-moving new cells to a faster threshold voltage; a miss below 0 on a path
-that it did not touch stops it. ECO 1's setup target, +4 ps at SS, is
-met on the base's own paths by a last step: each end point below +5 ps
-gets one combinational base cell of its worst path moved to a faster
-threshold voltage in place, nearest the end point first, and a swap that
-does not raise the end point's slack or brings hold below 3 ps is undone.
-Hold cells and registers are not swapped. The swap keeps the footprint,
-pins and wires, so the routed layout takes it without routing, and the
-cell counts as resized, not moved. On run 13 this step swaps one cell,
-``u_slots/_45746_`` (AOI22x1 from RVT to LVT) on the R2-5 response
-select, in run 15. Equivalence of the
-ECO netlist to the synthesized copy, and the base's ports, pins, pin order,
-outline and placement, are held by the sign-off configuration
-``chinle_ptw_eco1``.
+copy of the sources in ``build/eco1/src``. In release 1.3 the ECO added 25
+cells to a base without spare cells, so every mask changed.
+
+From release 1.4 ``flow/eco1.tcl`` makes the same change on the spare
+cells of the base (Spare cells), with metal and vias alone. The changed
+cones of the patched netlist are mapped by hand to the spare types: the
+AND3 and AND5 gates become chains of AND2 and NOR2 gates, the NAND3 an
+AND2 and a NAND2, the AO32 an AND2 and an AOI22, each AO22 an AOI22 whose
+inverter is taken into the NOR2 that applies the register port reset, and
+the AOI21 an AOI22 with both B inputs on one net. That gives 5 flops and
+25 gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare type
+     - cells of ECO 1
+   * - SDFHx1 on ``clk_walk``
+     - 5 (``replay_pending``, ``level_taken``, ``acknowledged_since``
+       and the two stages of ``u_cfg_ack_sync``)
+   * - INVx1
+     - 4
+   * - NOR2x1, AND2x2
+     - 5 each
+   * - AOI22x1, OA21x2
+     - 3 each
+   * - OR2x2, AO21x1
+     - 2 each
+   * - NAND2x1
+     - 1
+
+The six groups beside the bridge hold 12 ``clk_walk`` flops, 24
+inverters and 12 of each two-input gate, so the change fits there with
+room to spare. Each flop is bound to a spare flop on an ungated
+``clk_walk`` leaf nearest its loads. The synchronizer's two stages and
+the inverter between them are bound within one group, and its first stage
+only to a spare flop that has a successor on its chain. Each gate is
+bound to the nearest free spare of its type. The script breaks the tie
+connections of the used inputs, destroys the touched nets' wires, routes
+them incrementally, repairs hold with the groups' BUFx2 and HB1xp67
+cells alone, and writes the layout before extraction. Used spares keep
+their names and places, so the chains, the clock tree and every cell stay
+as in the base. The script reports each bound cell with its distance to
+its loads, and ``make eco1_gds`` compares the two GDS files layer by
+layer and lists the masks that changed. Equivalence of the ECO netlist to
+the synthesized copy, and the base's ports, pins, pin order, outline,
+placement, base layers and clock tree, are held by the sign-off
+configuration ``chinle_ptw_eco1``.
 
 Timing budgets
 --------------
@@ -1137,6 +1173,96 @@ of the earlier runs. Most of their hold cells sit behind the AXI read
 inputs, whose least delay of 0 ps counts from the mean clock arrival
 while their capture registers are clocked about 40 ps later at FF, so
 each such input needs two or three HB4xp67 whatever the margin.
+
+Hold cells can cost setup where the repair did not expect it. Each stage
+judges setup on its own wires, and a hold buffer that a later stage puts
+at a shared end point can make an earlier hold cell on the same path
+needless. On run 13 an HB4xp67 from global route sat in R2-5's response
+select with 47 ps of hold slack at FF once extracted, while the path
+ended at +2.3 ps of setup at SS, and no later step could touch it, since
+hold cells are barred from every other repair. The ECO rounds therefore
+start on the extracted layout by stepping down each hold cell with under
+25 ps of functional setup slack at SS, worst first, to the next smaller
+hold cell and then to a BUFx2 of its threshold voltage, as long as its
+hold slack with ``scan_en`` free stays at 10 ps. They then repair setup
+below +6 ps at SS to a margin of 12 ps by sizing and threshold voltage,
+because the base must reach +4 ps at SS by itself: a metal-only ECO can
+neither resize nor swap a base cell.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.4 the base carries spare cells, so that a later fix can be
+made by changing metal and via layers alone. ``flow/spares.tcl`` adds the
+groups after global placement and before the scan chains are stitched,
+and detailed placement legalizes them with the logic. Each group holds 22
+cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+     - inputs tied to
+   * - SDFHx1 (LVT), ``clk_walk``
+     - 2
+     - D to TIELO, SE to ``scan_en``, SI on a chain
+   * - INVx1 (LVT)
+     - 4
+     - TIELO
+   * - NAND2x1, AND2x2 (LVT)
+     - 2 each
+     - TIEHI
+   * - NOR2x1, OR2x2 (LVT)
+     - 2 each
+     - TIELO
+   * - AOI22x1, AO21x1 (LVT)
+     - 1 each
+     - TIELO
+   * - OAI22x1, OA21x2 (LVT)
+     - 1 each
+     - TIEHI
+   * - BUFx2, HB1xp67 (RVT)
+     - 1 each
+     - TIELO
+   * - TIEHIx1, TIELOx1 (RVT)
+     - 1 each
+     -
+
+The mix follows ECO 1, the one change made so far, mapped to these types.
+Its five flops are on ungated ``clk_walk``, and its gates become about
+29 inverters and two-input gates once its AND3, AND5, NAND3 and AO32 cells
+are split into two-input gates and its AO22 is made an AOI22 and an
+inverter (25 in the final mapping, in RTL freeze). A group therefore
+holds four inverters and two of each two-input gate, against one inverter
+and one two-input gate of each kind in the first list. The groups beside the register port bridge also hold
+two SDFHx1 on ``clk_cfg``, for changes on the cfg side of the bridge.
+
+The groups lie on a grid of 12 x 5 tiles over the core, each 27.3 um x
+21.8 um (593 um²). A tile that is at least 40% free of the macros and
+their halos holds one group, at its free point nearest the tile's centre,
+which gives 31 groups over the 20,200 um² of cell area, one for each
+650 um². The bridge sits in the north-west corner, between the west and
+north core edges and data pair 0, where only two grid groups lie within
+30 um of its centroid. Four more groups are placed on rings of 14 um and
+22 um round the centroid, at least 9 um from every other group, which
+gives six groups within 30 um: room for ECO 1 (5 flops and 25 gates in
+five of them) with one group to spare. The 35 groups hold 782 cells (82 flops,
+12 of them on ``clk_cfg``) and 85.0 um², which is 1.5% of the cells and
+0.24 points of the core's utilization. Their places are listed in
+*Chinle-PTW integration* (Spare cells).
+
+The gates, tie cells and tie nets are ``dont_touch``, so repair and
+resizing leave them alone. The spare flops are not, because a
+``dont_touch`` flop stops the tree builder. Their clock pins join the
+root net of their clock before the tree is built, so the tree balances
+them as sinks. They are stitched into the chains when the chains are
+first made, and the restitch after the tree orders them with the rest,
+so an ECO that uses a spare flop changes no chain. No chain ends on a
+spare flop, because an ECO may bind a synchronizer's first stage to one,
+and the chain's last flop drives ``scan_out``. ``make check_floorplan``
+holds every group's mix, marks and clocks, the groups beside the bridge
+and the chain ends.
 
 Verification
 ------------

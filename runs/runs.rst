@@ -186,3 +186,25 @@ only from routed runs.
      - 53,565
      - 6,994.9
      - 015_release_1_3.rst
+   * - 16
+     - 64fd0f3 through detailed route, ECO and final stages at e05517a
+     - GDS, sign-off: the base with 35 spare cell groups, release 1.4's base; SIGNOFF PASS (the first build failed the clock pin slew, mended in the ECO stage)
+     - +11.0 (extracted)
+     - 0
+     - +3.9 at FF (extracted)
+     - 0
+     - 0
+     - 54,261
+     - 7,073.0
+     - 016_spare_cells.rst
+   * - 17
+     - b943058 (views written at 54246df)
+     - ECO 1 on the spare cells of run 16, metal only (30 spares bound, masks M1 to M5 and V1 to V4); SIGNOFF PASS, views of release 1.4
+     - +11.0 (extracted)
+     - 0
+     - +3.9 at FF (extracted)
+     - 0
+     - 0
+     - 54,261
+     - 7,073.0
+     - 017_eco1_metal_only.rst

@@ -458,7 +458,9 @@ yet.
        memory order, the fault that made release 1.2 unrepeatable.
      - Cells and nets are made in grid order and then in a fixed cell
        order, and named by that order.
-     - Database and GDS checksums of two clean builds, runs 16 and 18.
+     - Database and GDS checksums of two clean builds, runs 16 and 18:
+       equal through placement, then parted at the tree stage by the
+       orientation of two delay buffers (missed, ``runs/018_release_1_4.rst``).
    * - R5-6
      - minor
      - Binding each flop to its nearest spare can split a synchronizer's

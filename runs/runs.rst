@@ -208,3 +208,14 @@ only from routed runs.
      - 54,261
      - 7,073.0
      - 017_eco1_metal_only.rst
+   * - 18
+     - 54246df, fast-forwarded to 768e672 during the tree stage (an own check script only)
+     - make signoff from a clean checkout with an empty build folder: the base with spare cells and ECO 1 on its spares, release 1.4; SIGNOFF PASS for both configurations, the same cells, places and connections as runs 16 and 17 but wires that part at the tree stage
+     - +11.0 (extracted)
+     - 0
+     - +3.9 at FF (extracted)
+     - 0
+     - 0
+     - 54,261
+     - 7,073.0
+     - 018_release_1_4.rst

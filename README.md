@@ -9,46 +9,50 @@ It is one flat block, `chinle_ptw`, on ASAP7 at 800 MHz, with about 50,000
 standard cells and ten SRAM macros (eight fakeram_256x128 data slices and
 two fakeram7_256x34 tag macros).
 
-![Routed layout, cells coloured by unit](runs/images/final_run15.png)
+![Routed layout, cells coloured by unit](runs/images/final_run16.png)
 
-The picture is the routed layout of run 15 (release 1.3) without fill:
-the walk slots in blue, the fill path in brown with its decoder in red,
-the read unit in olive, the lookup unit in pink (its line registers in
-the macro channels), the lookup decoder in purple, the registers in
-black, the register-port bridge in green and the clock tree in orange.
-The L2 port is on the north edge, the TLB port on the south edge, and the
-register port, clocks and scan on the west edge.
+The picture is the routed layout of run 16 (the base of release 1.4)
+without fill: the walk slots in blue, the fill path in brown with its
+decoder in red, the read unit in olive, the lookup unit in pink (its line
+registers in the macro channels), the lookup decoder in purple, the
+registers in black, the register-port bridge in green, the clock tree in
+orange and the 35 spare cell groups highlighted in red. The L2 port is on
+the north edge, the TLB port on the south edge, and the register port,
+clocks and scan on the west edge.
 
-Release 1.3 is run 15: ECO 1 on run 13, the base layout that `make`
-builds from the frozen RTL. `make signoff SIGNOFF_FLAGS=--record`, run
+Release 1.4 is ECO 1 made on the spare cells of the base, the layout that
+`make` builds from the frozen RTL with 35 spare cell groups, with metal and
+vias alone: runs 16 (base) and 17 (ECO) of the development build, and
+run 18, the release build. `make signoff SIGNOFF_FLAGS=--record`, run
 from a clean checkout with an empty build folder, gave SIGNOFF PASS for
 the base configuration `chinle_ptw` and for the ECO's configuration
 `chinle_ptw_eco1`, and `signoff run --release` passed both. Every
-project check passed on both layouts: memory release, floorplan and
-scan targets, scan flush, four-state reset, Vt mix, clock tree, the ECO's
-clock tree against the base, and the hand-off views
-(`runs/015_release_1_3.rst`).
+project check passed on both layouts (`runs/018_release_1_4.rst`). Run
+18 has the cells, places and connections of runs 16 and 17 exactly; its
+wires differ on M2 to M7, because the clock tree stage mirrored two delay
+buffers differently (open items, under Status).
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_walk period, setup | 1.25 ns, slack at least 0 (ECO 1: at least +4 ps) | +6.8 ps at SS, extracted (run 13, the base: +2.3 ps) | run 15 |
-| hold | slack at least 0 | +4.0 ps at FF, +8.6 ps at TT, +13.3 ps at SS | run 15 |
-| ECO 1 cells | at most 60, hold cells included; no base cell moved or removed | 25 added, none moved or removed, one resized in place (threshold voltage, for the setup target) | run 15 |
-| hold cells | at most 1,500 and 150 um2, at most 500 on scan inputs | 1,266, 113.1 um2, 389 on scan inputs; ECO 1 added none | run 13 |
-| cells | about 50,000 | 51,274 synthesized (ECO 1 copy), 53,565 placed and routed | run 15 |
-| SLVT share | at most 35% | 4.97% | run 15 |
-| starting utilization | 50% | 50.35% in the frozen outline | run 13 |
-| die outline | 331.344 um x 113.130 um, 37,484.9 um2 | as the limit | run 15 |
-| macro area | 11,980 to 11,995 um2 | 11,986.0 um2 | run 15 |
-| router markers | 0 | 0 | run 15 |
-| static IR drop, bump fed | at most 2% | 1.47% on VDD, 1.55% on VSS (10.9 mV) | run 15 |
-| power, workload | | 47.4 mW, of which 1.36 mW leakage | run 15 |
-| clk_walk register skew, SS and FF | at most 125 ps, ECO 1 within 2 ps of the base | 78.2 ps, 57.8 ps (run 13: 78.2 ps, 57.6 ps) | run 15 |
-| clk_walk insertion delay | at most 600 ps (SS), 400 ps (FF), ECO 1 within 2 ps of the base | 532.9 ps, 337.5 ps (run 13: 532.9 ps, 337.3 ps) | run 15 |
-| scan | chains within one flop, every scan flop on a chain, flush through all eight | 997 to 998 flops on clk_walk, 80 on clk_cfg, 7,065 flops, flush passed | run 15 |
-| DRC and LVS | clean | clean | run 15 |
+| clk_walk period, setup | 1.25 ns, slack at least 0; the base and ECO 1 at least +4 ps at SS | +11.0 ps at SS on the base and on ECO 1, extracted (run 13: +2.3 ps) | runs 16, 17 |
+| hold | slack at least 0; the base at least +3 ps at FF | +3.9 ps at FF, +10.7 ps at TT, +21.8 ps at SS | runs 16, 17 |
+| ECO 1 | metal only: no cell added, removed, moved or resized | 0, 0, 0, 0; 30 spares bound; masks M1 to M5 and V1 to V4 changed | run 17 |
+| spare cells | about 1.5% of cells; at least five groups within 30 um of the bridge; every spare flop on a chain and none last | 35 groups, 782 cells (1.4%), 85.0 um2; six groups beside the bridge; 82 spare flops on the chains, none last | run 16 |
+| hold cells | at most 1,500 and 150 um2, at most 500 on scan inputs | 1,202, 106.3 um2, 408 on scan inputs | run 16 |
+| cells | about 50,000 | 51,274 synthesized (ECO 1 copy), 54,261 placed and routed | run 17 |
+| SLVT share | at most 35% | 4.76% | run 17 |
+| starting utilization | 50% | 50.35% in the frozen outline | run 16 |
+| die outline | 331.344 um x 113.130 um, 37,484.9 um2 | as the limit | run 17 |
+| macro area | 11,980 to 11,995 um2 | 11,986.0 um2 | run 17 |
+| router markers | 0 | 0 | run 17 |
+| static IR drop, bump fed | at most 2% | 1.47% on VDD, 1.56% on VSS (10.9 mV) | run 17 |
+| power, workload | | 47.6 mW, of which 1.36 mW leakage | run 17 |
+| clk_walk register skew, SS and FF | at most 125 ps, ECO 1 within 2 ps of the base | 72.5 ps, 58.8 ps on both (run 13: 78.2 ps, 57.6 ps) | runs 16, 17 |
+| clk_walk insertion delay | at most 600 ps (SS), 400 ps (FF), ECO 1 within 2 ps of the base | 524.8 ps, 335.6 ps on both (run 13: 532.9 ps, 337.3 ps) | runs 16, 17 |
+| scan | chains within one flop, every scan flop on a chain, flush through all eight | 1,007 to 1,008 flops on clk_walk, 92 on clk_cfg, 7,142 flops, flush passed | run 17 |
+| DRC and LVS | clean | clean | run 17 |
 | coverage | 90% of lines and branches | 100% and 100% | ECO 1 copy |
 | mutants | 85% and 70% caught | 29 of 30, 20 of 20 | ECO 1 copy |
 | hit latency | at most 5 cycles | 5 | bench, workload run |
@@ -56,10 +60,12 @@ clock tree against the base, and the hand-off views
 | lookups per cycle | at least 0.95 | 1.000 | bench, workload run |
 | fill cycles per line | at most 2.0 | 2.000 | bench, workload run |
 
-The figures come from the release build: `make signoff
-SIGNOFF_FLAGS=--record` of a clean checkout with an empty build folder at
-eight threads (`runs/015_release_1_3.rst`). `runs/runs.rst` has every run, and
-`runs/signoff.csv` the recorded sign-off figures of both configurations.
+The figures come from the build of runs 16 and 17 (`runs/016_spare_cells.rst`,
+`runs/017_eco1_metal_only.rst`). The release build, run 18, gave the
+same figures, but for the base's setup at FF (+300.5 ps against
++299.8 ps), since its wires differ (`runs/018_release_1_4.rst`).
+`runs/runs.rst` has every run, and `runs/signoff.csv` the recorded
+sign-off figures of both configurations.
 
 ## Status
 
@@ -88,21 +94,28 @@ by end point class (*Chinle-PTW specification*, Hold repair). The ECO
 stage (`make eco`, up to three rounds on the routed database) repairs
 the last setup, hold and slew misses.
 
-The register port bridge is changed by ECO 1 (release 1.3), with the
-frozen RTL, bench, constraints and base flow left as they are.
+The register port bridge is changed by ECO 1, with the frozen RTL,
+bench and constraints left as they are. From release 1.4 the base flow
+adds 35 spare cell groups after global placement (`flow/spares.tcl`),
+and ECO 1 is made on them with metal and vias alone.
 
-Open, with their figures and causes in `runs/015_release_1_3.rst`,
-`runs/013_eco1.rst` and `runs/011_hold_cells.rst`:
+Open, with their figures and causes in `runs/018_release_1_4.rst`,
+`runs/016_spare_cells.rst`, `runs/017_eco1_metal_only.rst` and
+`runs/011_hold_cells.rst`:
 
-- Setup at SS is +2.3 ps on run 13, the base, whose flow is frozen. ECO
-  1 meets its +4 ps target (+6.8 ps on run 15) by moving one base cell of
-  that path, `u_slots/_45746_` on the R2-5 response select, from RVT to
-  LVT in place. That goes beyond the touched paths that the ECO repairs
-  otherwise; the cell is resized, not moved or removed.
-- Hold slack is +4.0 ps at FF (run 13). The ECO repairs to 3 ps on the
-  flow's extraction.
-- The clk_walk insertion delay is 532.9 ps at SS and 337.3 ps at FF on
-  run 13, inside the limits.
+- Two clean builds at eight threads are equal through placement, but
+  not from the clock tree on: `optimize_mirroring` at the end of the tree
+  stage mirrored two identical delay buffers stacked at one x
+  (`u_lookup/g_line[2].u_gate/delaybuf_11_clk_walk` and `_12`) the other
+  way round in one of three runs from the same placed database (HPWL
+  409,163.2 um against 409,162.5 um). The final layouts of runs 16 and 18
+  have the same cells, places, orientations and connections, and their
+  GDS differ only in wires on M2 to M7 (1.6 um2 of XOR in all). Leaving
+  the mirroring out of the tree stage, or breaking its ties by name, is
+  the fix to try next.
+- Hold slack at FF is +3.9 ps (run 16), against the +3 ps target.
+- ECO 1's hold repair with spare buffers and hold cells is written but
+  has not run, because no touched end point needed it (run 17).
 - Only one narrower set of scan link margins was routed, and the leaves
   of a chain are ordered by position, not by clock arrival.
 - Mutant 25 of the sign-off draw survives (mutant 25 of the ECO's draw
@@ -114,10 +127,12 @@ Open, with their figures and causes in `runs/015_release_1_3.rst`,
 - The walk reset rule is proved only to 64 `clk_walk` edges (walk resets
   of up to about 48 cycles with the access in flight), and the proof's
   unbounded engine did not decide. A second walk reset inside the
-  hold-off of the first is covered by the proof alone, not by a bench
-  test.
+  hold-off of the first now has a unit bench test
+  (`step_walk_reset_in_hold_off` in the patch's `tests/regs_bridge_tb.sv`),
+  which runs in `make eco1_regs_bridge` and CI but not in sign-off's bench
+  check, which runs the block testbench.
 - The check_views input excess is 0.9 ps against its 1 ps tolerance
-  (run 15).
+  (run 17).
 
 ## Releases
 
@@ -127,6 +142,49 @@ Open, with their figures and causes in `runs/015_release_1_3.rst`,
 | 1.1 | run 10 | 5479209, which gives run 10's figures exactly (+5.3 ps setup at SS, +7.5 ps hold at FF, 57,516 cells, 47.416 mW) |
 | 1.2 | run 12 | none exactly: bb01ac2 is the commit that `make signoff SIGNOFF_FLAGS=--record` and `signoff run --release` passed on, but a clean build of it matches run 12 only through global route (`runs/013_eco1.rst`). Release 1.3 replaces it. |
 | 1.3 | run 15, ECO 1 on run 13 | 6c305ee: its flow, patch and views are those of 9dc7f22, on which `make signoff SIGNOFF_FLAGS=--record` ran from a clean checkout with an empty build folder (SIGNOFF PASS for both configurations), and it holds that run's records (`runs/015_release_1_3.rst`). Later commits change documents only. a3369a9 (run 14) was a candidate that missed the ECO's setup target. |
+| 1.4 | run 18 (release build), ECO 1 on the spare cells of its base; runs 16 and 17 are the development build | the commit that records run 18 (named below once made): its flow, patch and views are those of 768e672, on which `make signoff SIGNOFF_FLAGS=--record` ran from a clean checkout with an empty build folder (SIGNOFF PASS for both configurations), and it holds that run's records (`runs/018_release_1_4.rst`). Two clean builds agree through placement only (see Status). |
+
+## Release 1.4
+
+Release 1.4 is run 17: ECO 1 made on the spare cells of run 16 with
+metal and vias alone. Run 16 is the frozen RTL laid out again with 35
+spare cell groups, the production base for later metal-only fixes. Its
+views in `views/` are written from the ECO layout of run 17 and held to
+it by the rebuilt check of `signoff/chinle_ptw_eco1.toml`. What changed:
+
+- `flow/spares.tcl` adds 35 groups of 22 cells after global placement,
+  31 on a grid of 27.3 um x 21.8 um tiles and 4 in a cluster beside the
+  register port bridge, so six groups lie within 30 um of it. The six
+  hold two more flops on `clk_cfg`. The spare flops are on the chains
+  from the start and never last on one, gates and tie cells are
+  `dont_touch`, and `make check_floorplan` holds all of it (review rows
+  R5-1 to R5-5). The groups are listed in `doc/integration.rst`.
+- The base meets +4 ps of setup at SS by itself (+11.0 ps, against
+  +2.3 ps on run 13), a goal of `signoff/chinle_ptw.toml`. The base ECO
+  rounds step down hold cells on tight setup paths while their hold
+  slack stays at 10 ps, the cause of run 13's worst path, and repair
+  setup below +6 ps to a 12 ps margin. They also split clock leaves
+  whose flop clock pins pass 55 ps of slew at SS, which the spare flops
+  east of the tag macros caused in the first build of run 16.
+- ECO 1 binds 5 spare flops and 25 spare gates in five groups beside the
+  bridge, the synchronizer's two stages and their inverter in one group
+  (R5-6). No cell is added, removed, moved or resized, and nine masks
+  change (M1 to M5, V1 to V4). `[frozen]` keeps `base_layers` and
+  `clock_tree`.
+- The patch's unit bench has a test of a second walk reset inside the
+  first one's hold-off, with a write and with a read. It passes on the
+  ECO's bridge and fails on release 1.2's, which serves the held access
+  again.
+- The GDS is written without time stamps.
+
+`make signoff SIGNOFF_FLAGS=--record`, from a clean checkout of 54246df
+fast-forwarded to 768e672 (a change to an own check script only) with an
+empty build folder, gave SIGNOFF PASS for `chinle_ptw` and for
+`chinle_ptw_eco1`, and every own check passed on both layouts.
+`signoff run --release` then gave SIGNOFF PASS for `chinle_ptw` (30
+checks) and for `chinle_ptw_eco1` (32 checks, record and rebuilt
+included). The build repeats run 16's and 17's cells,
+places and figures, but not all their wires (see Status).
 
 ## Release 1.3
 
@@ -252,15 +310,16 @@ machine's Yosys installation and stops when one is missing. Other targets:
 | `make update_views` | copies the built LEF, Liberty views and pin order into `views/`, for a new layout of record |
 | `make check_views` | loads the views as chip integration would (pin sides, arcs, port timing at each corner) and holds their port timing to the block's own |
 | `make integration_figures` | the figure tables of `doc/integration.rst` from the release build and its sign-off run |
-| `make added_cells` | cells added after placement by cause, and every hold cell by stage, cell and the pins it ends on (`ADDED_AFTER_DB=build/eco1/6_final.odb` for the ECO layout, whose new cells carry an `eco_stage` property) |
+| `make added_cells` | cells added after placement by cause, every hold cell by stage, cell and the pins it ends on, and the spare cells by type with the number in use |
+| `make eco1_added_cells` | ECO 1's layout against the base: no cell added, removed or resized, and the spares it bound |
 | `make setup_paths` | the ten worst setup paths of the final layout at SS |
 | `make cfg_request_rule` | the formal proof of the register port's request rule |
 | `make tag_pairs` | the formal proof that the registered tag comparison of the walk slots equals the comparison of the stored tags |
 | `make signoff` | every stage of the base to GDS, ECO 1 and its hand-off views, then `signoff` on both configurations and the project's own checks on both layouts (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make eco1_src eco1_synth` | the frozen sources copied to `build/eco1/src` with `eco/eco1_ack_write.patch` applied, and their synthesis |
-| `make eco1 eco1_gds` | `flow/eco1.tcl` on `build/pnr/6_final.odb`, giving `build/eco1/6_final.odb`, DEF, netlist, SPEF and GDS |
+| `make eco1 eco1_gds` | `flow/eco1.tcl` on `build/pnr/6_final.odb`, binding spare cells with metal and vias alone, giving `build/eco1/6_final.odb`, DEF, netlist, SPEF, GDS, the binding report and the list of masks changed (`build/eco1/reports`) |
 | `make eco1_handoff eco1_check_views eco1_update_views` | the hand-off views of the ECO layout, their check, and their copy into `views/` |
-| `make eco1_checks` | the own checks on the ECO layout, and its clk_walk skew and insertion held within 2 ps of the base's |
+| `make eco1_checks` | the own checks on the ECO layout, `make eco1_added_cells`, and its clk_walk skew and insertion held within 2 ps of the base's |
 | `make eco1_regs_bridge` | the patched register and bridge unit bench |
 | `make eco1_rule` | the bounded proof of the walk reset rule on the patched bridge |
 | `make eco1_integration_figures` | the figure tables of `doc/integration.rst` from the ECO layout |

@@ -134,6 +134,37 @@ drives a net as in use.
 The worst setup path at SS is the base's own (+11.0 ps in both layouts),
 and the ECO's own paths have more slack.
 
+A second walk reset in the hold-off
+-----------------------------------
+
+The patch's unit bench (``tests/regs_bridge_tb.sv``, run by ``make
+eco1_regs_bridge`` and CI) gained ``step_walk_reset_in_hold_off``. A
+first walk reset of 4 cycles is swept over a CTRL write and over a CTRL
+read, and a second one follows 5 to 20 edges later, inside the 20-cycle
+hold-off, with ``cfg_req`` dropped at ``cfg_ack`` or held. Each run is
+judged against the rule from the second reset: a write acknowledged
+before it is cleared and one acknowledged later is applied once, a read
+is served at most once and returns the value that matches, and every
+access gets one ``cfg_ack``. On the ECO's bridge the four groups of 400
+runs pass in each of the bench's four simulations. With the fault that
+reverts the bridge, the step fails 175 to 784 checks a group. It also
+fails a mutant without ``acknowledged_since`` in the replay record,
+which every earlier step of the unit bench passed.
+
+On release 1.2's RTL (the frozen ``rtl/`` with only this step added, and
+one port connection that 1.2 lacks taken out of the bench) the step
+fails inside 1.2's own 16-cycle hold-off, as the rule expects of the bug
+that ECO 1 fixes: 150 of 300 held writes are applied again although
+their ``cfg_ack`` rose before the second reset, 264 of 300 held reads
+and 10 of 300 released reads are served again after ``cfg_ack`` took the
+old data, and released writes pass. Gaps of 17 to 20 edges fall beyond
+1.2's hold-off and fail the step's own check that the second reset lands
+inside it, so they say nothing of 1.2's rule.
+
+.. code-block:: text
+
+   FAIL write, walk resets of 4 cycles after edge 24 from cfg_req and 8 edges later, cfg_req held to edge 40 of the second, cfg_ack at edge -1 of the second: CTRL 00001506, expected the reset value 00003f07 (write acknowledged before the reset, applied 1 times after it)
+
 What failed or went unchecked
 -----------------------------
 
@@ -143,3 +174,6 @@ What failed or went unchecked
 - The gate mapping is written by hand for this change, checked by the
   truth table above and by sign-off's equivalence check. A later change
   needs its own mapping.
+- The double-reset step runs only in the unit bench. Sign-off's bench
+  check runs the block testbench, and whether the block testbench
+  catches the ``acknowledged_since`` mutant was not run.

@@ -123,7 +123,7 @@ drives a net as in use.
      - +11.0, +206.7, +299.1
    * - hold at SS, TT, FF (ps)
      - +13.3, +8.6, +4.0
-     - +21.8, +10.7, +3.9
+     - +21.8, +10.8, +3.9
    * - clk_walk skew, SS and FF (ps)
      - 78.2, 57.8
      - 72.5, 58.8 (run 16: the same)

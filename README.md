@@ -37,7 +37,7 @@ buffers differently (open items, under Status).
 | target | limit | measured | run |
 |---|---|---|---|
 | clk_walk period, setup | 1.25 ns, slack at least 0; the base and ECO 1 at least +4 ps at SS | +11.0 ps at SS on the base and on ECO 1, extracted (run 13: +2.3 ps) | runs 16, 17 |
-| hold | slack at least 0; the base at least +3 ps at FF | +3.9 ps at FF, +10.7 ps at TT, +21.8 ps at SS | runs 16, 17 |
+| hold | slack at least 0; the base at least +3 ps at FF | +3.9 ps at FF, +10.8 ps at TT, +21.8 ps at SS | runs 16, 17 |
 | ECO 1 | metal only: no cell added, removed, moved or resized | 0, 0, 0, 0; 30 spares bound; masks M1 to M5 and V1 to V4 changed | run 17 |
 | spare cells | about 1.5% of cells; at least five groups within 30 um of the bridge; every spare flop on a chain and none last | 35 groups, 782 cells (1.4%), 85.0 um2; six groups beside the bridge; 82 spare flops on the chains, none last | run 16 |
 | hold cells | at most 1,500 and 150 um2, at most 500 on scan inputs | 1,202, 106.3 um2, 408 on scan inputs | run 16 |

@@ -23,6 +23,10 @@ foreach inst [$block getInsts] {
 }
 puts "scan: [llength $flops(clk_walk)] clk_walk flops, [llength $flops(clk_cfg)] clk_cfg flops"
 
+# Pair the synchronizer stages and the spare flops
+find_stage_pairs [concat $flops(clk_walk) $flops(clk_cfg)]
+puts "scan: [dict size $stage_pairs] flop pairs to keep next to each other"
+
 # Find the clock group of each flop
 # A group is the net on the CLK pin ahead of any buffer: the root clock or the
 # output of one clock gate. The tree builder gives each gated net a subtree of
@@ -53,7 +57,7 @@ foreach clock {clk_walk clk_cfg} {
 # a group is cut only where a share ends. The root flops fill each chain up to
 # its length, in bands by height that line up with the gated shares.
 proc build_chains {insts first count root_net} {
-    global clock_group chains
+    global clock_group chains stage_pairs
     set root {}
     set gated [dict create]
     foreach inst $insts {
@@ -74,9 +78,9 @@ proc build_chains {insts first count root_net} {
             list $inst {*}[location $inst]
         }]] {lindex $entry 0}]
     }
-    set root [lmap entry [lsort -integer -index 2 [lmap inst $root {list $inst {*}[location $inst]}]] {
+    set root [join_stage_pairs [lmap entry [lsort -integer -index 2 [lmap inst $root {list $inst {*}[location $inst]}]] {
         lindex $entry 0
-    }]
+    }]]
 
     set total [llength $insts]
     set gated_total [llength $gated_flops]
@@ -87,6 +91,17 @@ proc build_chains {insts first count root_net} {
         set end [expr {($chain + 1) * $total / $count}]
         set gated_end [expr {($chain + 1) * $gated_total / $count}]
         set root_end [expr {$root_start + ($end - $start) - ($gated_end - $gated_start)}]
+
+        # Keep a pair that the cut would split on this chain
+        # The flop ahead of its first stage moves to the next chain instead.
+        set before [lindex $root [expr {$root_end - 1}]]
+        if {[dict exists $stage_pairs $before] && [dict get $stage_pairs $before] eq [lindex $root $root_end]} {
+            set moved [lindex $root [expr {$root_end - 2}]]
+            if {[dict exists $stage_pairs $moved] || [lsearch -exact [dict values $stage_pairs] $moved] >= 0} {
+                error "scan: two pairs meet at the end of chain [expr {$first + $chain}]"
+            }
+            set root [linsert [lreplace $root [expr {$root_end - 2}] [expr {$root_end - 2}]] $root_end $moved]
+        }
         set pieces {}
         set piece {}
         foreach inst [lrange $gated_flops $gated_start [expr {$gated_end - 1}]] {

@@ -40,6 +40,89 @@ proc spare_flop {inst} {
     return [expr {[odb::dbStringProperty_find $inst spare_group] ne "NULL"}]
 }
 
+# Find the data loads of a net, through buffers and inverters
+# Each load is a pin or a port, and scan inputs are left out.
+proc data_loads {net} {
+    set loads [lmap bterm [$net getBTerms] {list port $bterm}]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set output [$inst findITerm Y]
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && $output ne "NULL"} {
+            if {[$output getNet] ne "NULL"} {
+                lappend loads {*}[data_loads [$output getNet]]
+            }
+        } else {
+            lappend loads [list pin $iterm]
+        }
+    }
+    return $loads
+}
+
+# Pair each first stage with the flop that must follow it on its chain
+# A crossing receiver whose output loads only the D pin of one flop of its
+# clock is a synchronizer's first stage. The spare flops of one group and
+# clock are paired in name order too, so that an ECO can bind both stages of
+# a synchronizer to one group without restitching.
+proc find_stage_pairs {insts} {
+    global domain stage_pairs
+    set stage_pairs [dict create]
+    set spares [dict create]
+    foreach inst [lsort -command compare_names $insts] {
+        set group [odb::dbStringProperty_find $inst spare_group]
+        if {$group ne "NULL"} {
+            dict lappend spares "[$group getValue] $domain($inst)" $inst
+            continue
+        }
+        if {![crossing_receiver $inst]} {
+            continue
+        }
+        set loads [data_loads [[$inst findITerm QN] getNet]]
+        if {[llength $loads] != 1 || [lindex $loads 0 0] ne "pin"} {
+            continue
+        }
+        set load [lindex $loads 0 1]
+        set second [$load getInst]
+        if {[[$load getMTerm] getName] eq "D" && [info exists domain($second)] && $domain($second) eq $domain($inst)} {
+            dict set stage_pairs $inst $second
+        }
+    }
+    dict for {key members} $spares {
+        for {set index 0} {$index + 1 < [llength $members]} {incr index 2} {
+            dict set stage_pairs [lindex $members $index] [lindex $members [expr {$index + 1}]]
+        }
+    }
+    return $stage_pairs
+}
+
+proc compare_names {first second} {
+    return [string compare [$first getName] [$second getName]]
+}
+
+# Put each second stage right after its first stage
+proc join_stage_pairs {order} {
+    global stage_pairs
+    set seconds [dict create]
+    foreach inst $order {
+        if {[dict exists $stage_pairs $inst]} {
+            dict set seconds [dict get $stage_pairs $inst] $inst
+        }
+    }
+    set joined {}
+    foreach inst $order {
+        if {[dict exists $seconds $inst]} {
+            continue
+        }
+        lappend joined $inst
+        if {[dict exists $stage_pairs $inst] && [dict exists $seconds [dict get $stage_pairs $inst]]} {
+            lappend joined [dict get $stage_pairs $inst]
+        }
+    }
+    return $joined
+}
+
 proc location {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -154,10 +237,11 @@ proc order_chain {root pieces scan_in scan_out} {
     }
 
     # End on the flop nearest the scan output that is neither a crossing
-    # receiver nor a spare
+    # receiver nor a spare, nor the second stage of a pair
     # A flop of another group than the last one is charged 10 um, so the move
     # adds a group change only where it saves a long return wire.
-    global clock_group
+    global clock_group stage_pairs
+    set seconds [dict values $stage_pairs]
     set target [pin_location $scan_out]
     set last_group $clock_group([lindex $order end])
     set penalty [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -168,14 +252,15 @@ proc order_chain {root pieces scan_in scan_out} {
         if {$clock_group($inst) ne $last_group} {
             incr cost $penalty
         }
-        if {($best eq "" || $cost < $best) && ![crossing_receiver $inst] && ![spare_flop $inst]} {
+        if {($best eq "" || $cost < $best) && ![crossing_receiver $inst] && ![spare_flop $inst] &&
+            [lsearch -exact $seconds $inst] < 0} {
             set best $cost
             set chosen $index
         }
     }
     if {$best ne ""} {
         set last [lindex $order $chosen]
-        return [concat [lreplace $order $chosen $chosen] [list $last]]
+        return [join_stage_pairs [concat [lreplace $order $chosen $chosen] [list $last]]]
     }
     error "scan: every flop of a chain is a crossing receiver or a spare"
 }

@@ -69,7 +69,7 @@ proc load_count {net} {
 # few picoseconds of each other, and a link between them needs little hold
 # repair. Each leaf is walked whole, as order_chain walks a gated piece.
 proc restitch_chains {} {
-    global domain clock_group link_buffers
+    global domain clock_group link_buffers stage_pairs
     set block [ord::get_db_block]
     set chain_count 8
 
@@ -82,6 +82,10 @@ proc restitch_chains {} {
             }
         }
     }
+
+    # Pair the synchronizer stages and the spare flops
+    find_stage_pairs [array names domain]
+    puts "scan: [dict size $stage_pairs] flop pairs to keep next to each other"
 
     # Read the chains from the netlist
     set link_buffers [dict create]

@@ -40,6 +40,7 @@ ci-flow: $(PLATFORM)/.done
 	$(MAKE) gpl
 	scripts/check_memory_release.sh $(PLATFORM) $(BUILD)/synth/chinle_ptw.v
 	$(MAKE) check_floorplan CHECK_DB=$(BUILD)/pnr/3_gpl.odb
+	$(MAKE) check_floorplan_split
 
 # Judge the constraints on the placed database
 ci-early: ci-flow

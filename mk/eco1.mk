@@ -164,7 +164,7 @@ eco1_checks: $(ECO1_DB) $(ECO1_DIR)/6_final.gds $(ECO1_SYNTH)/chinle_ptw.v
 	echo "eco1_checks: memory release"; \
 	scripts/check_memory_release.sh $(PLATFORM) $(ECO1_SYNTH)/chinle_ptw.v $(ECO1_DIR)/6_final.v || status=1; \
 	echo "eco1_checks: floorplan and scan targets"; \
-	$(MAKE) --no-print-directory check_floorplan CHECK_DB=$(ECO1_DB) || status=1; \
+	$(MAKE) --no-print-directory check_floorplan CHECK_DB=$(ECO1_DB) CHECK_SYNCHRONIZERS=6 || status=1; \
 	echo "eco1_checks: scan flush, reset check, Vt mix, clock tree"; \
 	$(MAKE) -k --no-print-directory checks CHECKS_DIR=$(ECO1_DIR)/checks SCAN_DB=$(ECO1_DB) VT_MIX_DB=$(ECO1_DB) \
 		CLOCK_DB=$(ECO1_DB) CLOCK_SPEF=$(ECO1_DIR)/6_final.spef RESET_X_NETLIST=$(ECO1_SYNTH)/chinle_ptw.v || status=1; \

@@ -42,8 +42,24 @@ place: $(PNR_DIR)/3_place.odb
 
 # Hold a placed database to the floorplan and scan targets
 CHECK_DB ?= $(PNR_DIR)/3_gpl.odb
+CHECK_SYNCHRONIZERS ?= 5
 check_floorplan: $(CHECK_DB)
-	$(PNR_ENV) CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
+	$(PNR_ENV) CHECK_DB=$(CHECK_DB) CHECK_SYNCHRONIZERS=$(CHECK_SYNCHRONIZERS) $(OPENROAD) scripts/check_floorplan.tcl
+
+# Break a synchronizer's stitching and hold the check to failing on it
+.PHONY: check_floorplan_split
+check_floorplan_split: $(PNR_DIR)/3_gpl.odb
+	@mkdir -p $(PNR_DIR)/checks
+	GOOD_DB=$< BAD_DB=$(PNR_DIR)/checks/split_synchronizer.odb $(OPENROAD) tests/cases/split_synchronizer.tcl
+	@$(MAKE) --no-print-directory check_floorplan CHECK_DB=$(PNR_DIR)/checks/split_synchronizer.odb \
+		> $(PNR_DIR)/checks/split_synchronizer.log 2>&1; \
+	if grep -q "^FAIL synchronizer_stitching:" $(PNR_DIR)/checks/split_synchronizer.log; then \
+		grep "^FAIL synchronizer_stitching:" $(PNR_DIR)/checks/split_synchronizer.log; \
+		echo "check_floorplan_split: PASS, the check fails on the split synchronizer"; \
+	else \
+		cat $(PNR_DIR)/checks/split_synchronizer.log; \
+		echo "check_floorplan_split: FAIL, the check did not fail on the split synchronizer"; exit 1; \
+	fi
 
 # Layout picture of the placed design, by unit
 PICTURE ?= runs/images/place.png

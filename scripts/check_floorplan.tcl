@@ -415,6 +415,66 @@ set longest [tcl::mathfunc::max {*}$walk_lengths]
 result chain_balance [expr {$longest - $shortest <= 1}] "clk_walk chains hold $shortest to $longest flops"
 result chain_cover [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on a chain"
 
+# Synchronizer stitching
+# A crossing receiver whose output drives, through buffers and inverters,
+# nothing but the D pin of one flop of its clock is a synchronizer's first
+# stage. Its scan output must reach that flop's SI alone. The base has five
+# synchronizers and an ECO layout may name more in CHECK_SYNCHRONIZERS, and
+# any other count fails, so a stage that the search misses fails too.
+proc stage_loads {net} {
+    set loads [lmap bterm [$net getBTerms] {list port [$bterm getName]}]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {![$iterm isInputSignal] || $pin eq "SI"} {
+            continue
+        }
+        if {$pin eq "A" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            lappend loads {*}[stage_loads [[$inst findITerm Y] getNet]]
+        } else {
+            lappend loads [list $pin $inst]
+        }
+    }
+    return $loads
+}
+
+set expected_stages 5
+if {[info exists ::env(CHECK_SYNCHRONIZERS)] && $::env(CHECK_SYNCHRONIZERS) ne ""} {
+    set expected_stages $::env(CHECK_SYNCHRONIZERS)
+}
+set first_stages {}
+set stage_problems {}
+foreach inst [lsort [lmap inst [array names domain] {$inst getName}]] {
+    set inst [$block findInst $inst]
+    if {![string match SDFH* [[$inst getMaster] getName]] || ![crossing_receiver $inst]} {
+        continue
+    }
+    set loads [stage_loads [[$inst findITerm QN] getNet]]
+    if {[llength $loads] != 1 || [lindex $loads 0 0] ne "D"} {
+        continue
+    }
+    set second [lindex $loads 0 1]
+    if {![info exists domain($second)] || $domain($second) ne $domain($inst)} {
+        continue
+    }
+    lappend first_stages [$inst getName]
+    set targets [reached [[$inst findITerm QN] getNet]]
+    if {[dict get $targets flops] ne [list $second] || [llength [dict get $targets ports]] > 0} {
+        lappend stage_problems "[$inst getName] reaches [lmap flop [dict get $targets flops] {$flop getName}]\
+            [dict get $targets ports], not [$second getName] alone"
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match "*_sync/first_stage*" [$inst getName]] && [lsearch -exact $first_stages [$inst getName]] < 0} {
+        lappend stage_problems "[$inst getName] is not found as a first stage"
+    }
+}
+if {[llength $first_stages] != $expected_stages} {
+    lappend stage_problems "[llength $first_stages] first stages found, $expected_stages expected"
+}
+result synchronizer_stitching [expr {[llength $stage_problems] == 0}] [expr {[llength $stage_problems] == 0 ?
+    "[llength $first_stages] first stages, each followed by its second stage alone" : [join $stage_problems "; "]}]
+
 # Spare cell groups
 # flow/spares.tcl marks each spare cell with its group. Every group holds the
 # full mix, its gates and tie cells are dont_touch and its flops are not,

@@ -40,7 +40,8 @@ and ``scan_en`` is captured in a flip-flop within a few gates of its pin.
      - 1
      -
      - west
-     - register port clock, 10 ns, asynchronous to ``clk_walk``
+     - register port clock, 10 ns and at most 8.5 ``clk_walk`` periods
+       (10.6 ns at 1.25 ns), asynchronous to ``clk_walk``
    * - ``rst_walk_n``
      - in
      - 1
@@ -153,8 +154,8 @@ and ``scan_en`` is captured in a flip-flop within a few gates of its pin.
      - 32
      - clk_cfg
      - west
-     - read data of the last acknowledged access, 0 after a register port
-       reset
+     - read data of the last acknowledged read, not specified after a
+       write, 0 after a register port reset
    * - ``scan_en``
      - in
      - 1
@@ -193,9 +194,11 @@ on ``req_valid`` in the same cycle.
   has not finished;
 - the walker enable is 0;
 - an invalidate-all is pending or running;
-- every walk slot is busy, counting the one taken at this edge;
 - for one edge after a request has been deferred at the select, or while
-  an install is waiting for the select (at most one edge at a time).
+  an install is waiting for the select (at most one edge at a time);
+- every walk slot is busy, counting the one taken at this edge. A walk
+  leaves its slot when it moves into the response register, so
+  ``WALK_SLOTS`` + 1 walks can be outstanding while ``rsp_ready`` is low.
 
 Each accepted request becomes one independent walk, and every accepted
 walk gets exactly one response unless a walk reset discards it. Walks
@@ -407,10 +410,11 @@ The register port is a four-phase handshake on ``clk_cfg``. You raise
 ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable, and
 hold them until ``cfg_ack`` rises. For a read, ``cfg_rdata`` is valid
 while ``cfg_ack`` is high. You then lower ``cfg_req``, and the block lowers
-``cfg_ack``. A new request must not be raised before ``cfg_ack`` has been seen low. With
-both domains out of reset, ``cfg_ack`` rises at most 8 ``clk_cfg`` edges
-after ``cfg_req`` is first seen high. Accesses take effect in the walk
-domain, in the order in which they are made.
+``cfg_ack`` at most 8 ``clk_cfg`` edges after ``cfg_req`` is first seen
+low. A new request must not be raised before ``cfg_ack`` has been seen
+low. With both domains out of reset, ``cfg_ack`` rises at most 8
+``clk_cfg`` edges after ``cfg_req`` is first seen high. Accesses take
+effect in the walk domain, in the order in which they are made.
 
 .. list-table::
    :header-rows: 1
@@ -439,10 +443,10 @@ domain, in the order in which they are made.
        no read outstanding; [12:8] WALK_SLOTS
    * - 0x0C
      - ERROR
-     - R, write [31] = 1 clears
+     - R, write [31] = 1 clears ERROR and ERROR_ADDR to 0
      - 0
-     - [31] valid; [29:28] RRESP; [26:24] AXI ID; [1:0] line address
-       bits [33:32] (PA[39:38])
+     - [31] valid; [29:28] RRESP of the first beat that failed;
+       [26:24] AXI ID; [1:0] line address bits [33:32] (PA[39:38])
    * - 0x10
      - ERROR_ADDR
      - R
@@ -508,10 +512,11 @@ ERROR records the first line that ended in an error after the record was
 last cleared; later errors only count.
 
 With the walker enable at 0, no request is taken, and walks already taken
-finish. With the cache enable at 0, every lookup misses and no line is
-installed. Turning the cache enable back on does not clear the cache: run
-an invalidate-all after it if tables changed meanwhile. With the prefetch
-enable at 0, no prefetch probe is made.
+finish. With the cache enable at 0, every lookup misses, no line is
+installed and no prefetch probe is made. Turning the cache enable back on
+does not clear the cache: run an invalidate-all after it if tables
+changed meanwhile. With the prefetch enable at 0, no prefetch probe is
+made.
 
 Invalidate-all
 ~~~~~~~~~~~~~~
@@ -524,9 +529,10 @@ issued, prefetches included, runs to its last beat. Then the tags of all
 512 lines are cleared, one set each cycle for 256 cycles. STATUS[0] is 1
 from the command until the sweep has ended, and ``req_ready`` returns
 after it. A walk taken after the command never sees a line that was read
-before the command. A second invalidate-all while one drains is merged
-into it, and one that arrives in the last cycle of a sweep starts another
-sweep.
+before the command. A second invalidate-all that arrives while one is
+pending, draining or sweeping is merged into it, and so is one that
+arrives during the sweep after a walk reset. The one exception is a
+command in the last cycle of a sweep, which starts another sweep.
 
 Cases where requests meet
 -------------------------
@@ -579,7 +585,8 @@ Cases where requests meet
        ``cfg_req`` high after its ``cfg_ack``, and loses a write whose
        ``cfg_req`` falls during a walk reset of more than about 30 cycles
    * - a register access during a register port reset
-     - it is dropped; ``cfg_ack`` is low from the fourth ``clk_cfg`` edge
+     - a write under way when ``rst_cfg_n`` falls may or may not be
+       applied; ``cfg_ack`` is low from the fourth ``clk_cfg`` edge
        of the reset, and the next access may start once the reset ends.
        ``cfg_ack`` can still rise at one of the first three edges for an
        access that was under way, so you must ignore it while
@@ -591,13 +598,14 @@ Resets
 ------
 
 Both resets are asynchronous at the pin and act synchronously, and both
-clocks must run during either reset. A reset
-takes effect at the third edge of its own clock after its pin falls: at
-that edge the reset register is set and ``req_ready``, ``rsp_valid`` and
+clocks must run during either reset. ``clk_cfg`` may stop while no
+register access is under way, outside a reset. A reset takes effect at
+the third edge of its own clock after its pin falls: at that edge the
+reset register is set and ``req_ready``, ``rsp_valid`` and
 ``axi_rready`` fall, and at the fourth edge every other register,
-``cfg_ack`` included, holds its reset value. Handshakes at the first three edges complete as usual, and none
-completes from the fourth edge until the domain is ready again. The reset
-ends at the third edge after the pin rises.
+``cfg_ack`` included, holds its reset value. Handshakes at the first
+three edges complete as usual. The reset ends at the third edge after
+the pin rises.
 
 .. list-table::
    :header-rows: 1
@@ -606,23 +614,30 @@ ends at the third edge after the pin rises.
      - minimum low time
      - effect
    * - ``rst_walk_n`` alone
-     - 4 ``clk_walk`` cycles
+     - 4 ``clk_walk`` cycles, and ``rst_walk_n`` stays high for at least
+       4 ``clk_walk`` cycles between two walk resets
      - every walk is discarded without a response; counters, ERROR and
        CTRL return to their reset values; the tags are swept after the
-       reset (256 cycles) before ``req_ready`` rises; the register port
-       waits for the walk domain
+       reset (256 cycles), and ``req_ready`` rises 258 edges after the
+       reset ends; the register port waits for the walk domain
    * - ``rst_cfg_n`` alone
      - 4 ``clk_cfg`` cycles
      - the register port's own side is cleared; walks go on
    * - both together (power-on)
      - 4 ``clk_cfg`` cycles, both low at once
-     - as both above, and the record of reads left outstanding is cleared
+     - as both above, and the record of reads left outstanding is
+       cleared. Any overlap of the two resets, however short, can act as
+       power-on, so reset the L2 with it
 
 From the third edge after ``rst_walk_n`` falls until the sweep has ended,
 ``req_ready`` and ``rsp_valid`` are low, and no new read is issued.
 ``axi_rready`` is low from that edge until the reset ends. A read whose
 ``axi_arvalid`` is already high when a walk reset alone takes effect is
 held until ``axi_arready``, as AXI requires, and counts as outstanding.
+READS and PREFETCHES count that AR handshake only when it comes after the
+reset has ended. In either domain, no handshake completes from the fourth
+edge of a reset until the domain is ready again, apart from that AR
+handshake.
 
 A walk reset alone does not reset the L2, which still returns the reads
 issued before it. The walker remembers which IDs are outstanding across

@@ -221,8 +221,9 @@ from the install register, so the macros write at F+2 or F+3. An install
 writes all five macros of the victim way in the same cycle (four data
 slices and the tag), so a line is never half present. The victim is the
 way named by the set's LRU bit, except for a fault refetch, which
-installs over the way that hit. The LRU bit is updated on hits and
-installs, and is cleared by reset and by the sweep.
+installs over the way that hit. The LRU bit is updated on walk hits and
+installs and cleared by reset and by the sweep. A probe that hits leaves
+it as it is.
 
 The in-flight entry of a line is freed at the edge at which the macros
 write it, at which its install is dropped, or at its wake if the line is
@@ -324,9 +325,9 @@ RRESP of beat 1 is kept with its first-beat buffer for this.
 Prefetch
 --------
 
-A walk lookup that misses at level 3, with the prefetch enable set,
-queues a probe of the adjacent line (line address bit 0 inverted, in the
-same table). The probe queue has two entries and a new probe is dropped
+A walk lookup that misses at level 3, with the cache and prefetch enables
+set, queues a probe of the adjacent line (line address bit 0 inverted, in
+the same table). The probe queue has two entries and a new probe is dropped
 when it is full. A selected probe looks its line up. If it misses, the
 line is not in flight, the read queue has room and an ID is free, the
 line is read with the prefetch flag, otherwise the probe is dropped. A
@@ -336,7 +337,10 @@ and the sweep, so the prefetch bit stays set until the line is replaced,
 and PREFETCH_HITS counts every walk hit on such a line.
 
 A probe that has waited 8 cycles outranks continuations and retries, but
-not requests or installs. With every slot busy on walks that hit, no
+not requests or installs. Its wait count is set to 1 at the edge that
+queues it and saturates at 8, and the select reads it as registered at
+the edge before, so a probe queued at edge Q outranks continuations from
+the select at Q+8 on. With every slot busy on walks that hit, no
 request can be accepted. A demand miss selected at S then queues its
 probe at S+3, the probe is selected at S+11, and its read rises on AR at
 S+15, 11 cycles after the demand read at S+4. The install of the demand
@@ -353,7 +357,8 @@ issued, prefetches included, runs to its RLAST and is installed as usual.
 When the walker has drained, the sweep writes zero into both tag macros,
 one set per cycle for 256 cycles, and clears the LRU bits. STATUS[0] is 1
 from the command until the sweep ends, and ``req_ready`` may rise after
-it. A second command during an invalidate-all is merged into it.
+it. A second command is merged into the first unless it arrives in the
+last cycle of a sweep (*Chinle-PTW interface*, Invalidate-all).
 
 Draining first means that no walk taken after the command can meet a
 read issued before it, and no line read before it survives the sweep, so
@@ -567,8 +572,10 @@ domain is ready again, no port accepts a transfer.
        reset below). Release 1.2 serves a request level again if it is
        still high once the hold-off ends.
    * - ``rst_cfg_n`` alone
-     - the cfg side of the bridge, with its write flag cleared
-     - the walk domain, its walks and its reads
+     - the cfg side's request level, ``cfg_ack`` and ``cfg_rdata``, and
+       the walk side's pending replay
+     - the cfg side's write flag, address and write data, which have no
+       reset, and the rest of the walk domain, its walks and its reads
      - The request level falls. An access already made stays made, and
        the walk side drops its acknowledge once it sees the level low.
    * - both together
@@ -579,10 +586,12 @@ domain is ready again, no port accepts a transfer.
 Three details keep the bridge correct across a reset of one side. The
 walk side's read data register has no reset, so a cfg side that sees the
 acknowledge level late still captures the data read before the reset. The
-cfg reset clears the write flag, so a stale request level that the walk
-side samples just after a cfg reset produces a read, which has no side
-effect. The cfg side starts no new access until it sees the acknowledge
-level low.
+cfg side's write flag, address and write data have no reset, so a request
+level that the walk side still sees high after a cfg reset carries the
+access it was raised for. Such a write can still be applied until the
+walk side sees the level low, up to three ``clk_walk`` edges after the
+fourth ``clk_cfg`` edge of the reset. The cfg side starts no new access
+until it sees the acknowledge level low.
 
 Register accesses across a walk reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -662,7 +671,13 @@ new access that must still be served. A replay that is still pending when
 another walk reset takes effect is dropped if ``cfg_ack`` has been seen
 since the first reset, because that write was acknowledged before the
 second. A register port reset, passed into ``clk_walk`` by the second
-``ptw_reset_sync``, clears the record, since it ends every access.
+``ptw_reset_sync``, ends every access, so it drops a pending replay at
+once. A blocked level stays blocked until the walk side sees it low,
+because the cfg side lowers the request level only at the fourth
+``clk_cfg`` edge of its reset, well after the walk side has seen the
+reset. A write or read acknowledged before a walk reset is therefore
+never served again, even when the register port is reset while
+``cfg_req`` is still high after ``cfg_ack``.
 
 The record reads the second stage of the new ``ptw_sync``, which holds
 ``cfg_ack`` as sampled two edges earlier. The reset takes effect at edge
@@ -758,8 +773,15 @@ the flops of one clock leaf follow each other (Hold repair below).
 
 The two stages of each synchronizer are stitched next to each other, and
 no chain ends on a first stage, because a first stage must load nothing
-but its second stage. Chain lengths follow from the synthesized flop
-count and are recorded in runs/.
+but its second stage. The flow takes a flop as a first stage when its D
+comes from a port or the other clock through buffers and inverters alone
+and its output loads only the D of one flop of its clock, which then
+follows it on the chain, both when the chains are first stitched and when
+they are stitched again after the tree. ``make check_floorplan`` finds
+the same pairs on the layout and fails unless each first stage's scan
+output reaches its own second stage alone and the count is the design's
+(five on the base, six on the patched layout). Chain lengths follow from
+the synthesized flop count and are recorded in runs/.
 
 Clock gates are instances of ``ptw_clock_gate`` (ICGx1_ASAP7_75t_R) with
 the test enable on ``scan_en``, so every gated flop shifts. There is one
@@ -1258,9 +1280,12 @@ resizing leave them alone. The spare flops are not, because a
 root net of their clock before the tree is built, so the tree balances
 them as sinks. They are stitched into the chains when the chains are
 first made, and the restitch after the tree orders them with the rest,
-so an ECO that uses a spare flop changes no chain. No chain ends on a
-spare flop, because an ECO may bind a synchronizer's first stage to one,
-and the chain's last flop drives ``scan_out``. ``make check_floorplan``
+so an ECO that uses a spare flop changes no chain. The two spare flops of
+one group and clock are stitched next to each other in name order, so an
+ECO can bind both stages of a synchronizer to one group with the first
+stage ahead of the second. No chain ends on a spare flop, because an ECO
+may bind a synchronizer's first stage to one, and the chain's last flop
+drives ``scan_out``. ``make check_floorplan``
 holds every group's mix, marks and clocks, the groups beside the bridge
 and the chain ends.
 

@@ -480,9 +480,8 @@ proc nearest {insts point} {
 
 # Bind the synchronizer
 # Both stages and the inverter between them go to one group, the one nearest
-# the loads of the second stage. The first stage takes a flop whose successor
-# on its chain is the group's other free flop, and that flop takes the second
-# stage, so the first stage's scan output loads nothing but its second stage.
+# the loads of the second stage. The first stage takes a flop with a
+# successor on its chain, so no chain ends on it.
 set sync_best ""
 foreach group $near_groups {
     set group_flops [free_of SDFHx1 [list $group]]
@@ -492,15 +491,15 @@ foreach group $near_groups {
     }
     set first_choice ""
     foreach inst $group_flops {
-        if {[dict exists $scan_next $inst] && [lsearch -exact $group_flops [dict get $scan_next $inst]] >= 0} {
+        if {[dict exists $scan_next $inst]} {
             set first_choice $inst
-            set second_choice [dict get $scan_next $inst]
             break
         }
     }
     if {$first_choice eq ""} {
         continue
     }
+    set second_choice [lindex [lsearch -all -inline -not -exact $group_flops $first_choice] 0]
     set gap [distance [location $second_choice] [mean_point [load_points seen_n]]]
     if {$sync_best eq "" || $gap < [lindex $sync_best 0]} {
         set sync_best [list $gap $first_choice $second_choice [lindex $group_inverters 0]]

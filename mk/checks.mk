@@ -79,12 +79,13 @@ check_clock_tree: $(CHECKS_DIR)/clock_tree.pass
 # Both are reports for the run records, not pass or fail checks. The count
 # still stops on a cell it cannot name, and the status is kept past tee,
 # because /bin/sh has no pipefail.
+ADDED_BEFORE_DB ?= $(BUILD)/pnr/3_place.odb
 ADDED_AFTER_DB ?= $(BUILD)/pnr/6_final.odb
 .PHONY: added_cells setup_paths
 added_cells:
 	@mkdir -p $(CHECKS_DIR)
 	@rm -f $(CHECKS_DIR)/added_cells.status
-	{ BEFORE_DB=$(BUILD)/pnr/3_place.odb AFTER_DB=$(ADDED_AFTER_DB) \
+	{ BEFORE_DB=$(ADDED_BEFORE_DB) AFTER_DB=$(ADDED_AFTER_DB) \
 		openroad -no_init -no_splash -exit -threads 1 scripts/added_cells.tcl 2>&1; \
 		echo $$? > $(CHECKS_DIR)/added_cells.status; } | tee $(CHECKS_DIR)/added_cells.txt
 	@status=$$(cat $(CHECKS_DIR)/added_cells.status); rm -f $(CHECKS_DIR)/added_cells.status; \

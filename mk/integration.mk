@@ -14,7 +14,7 @@ $(HANDOFF_DIR)/chinle_ptw.pins: $(BUILD)/stamps/handoff_run.txt
 # of figures should not start a layout or a sign-off run. A missing or
 # unreadable input stops the script and leaves the committed page as it was.
 # FIGURES_LAYOUT and the folders after it name another layout, such as
-# ECO 1's (make eco1_integration_figures).
+# the patched one (make patched_integration_figures).
 FIGURES_LAYOUT ?= $(BUILD)/pnr
 FIGURES_HANDOFF ?= $(HANDOFF_DIR)
 FIGURES_CHECKS ?= $(CHECKS_DIR)

@@ -1,16 +1,18 @@
 # Floorplan, power grid and placement
 
 PNR_DIR ?= $(BUILD)/pnr
+# Prefix of the stage stamps, so that another layout can be built beside this one
+PNR_TAG ?=
 NETLIST ?= $(BUILD)/synth/chinle_ptw.v
 AREA_FILE ?= $(BUILD)/synth/area.txt
 SDC_FILE ?= constraints/chinle_ptw.sdc
 OPENROAD ?= openroad -no_init -no_splash -exit
 PNR_ENV = PLATFORM=$(PLATFORM) PNR_DIR=$(PNR_DIR) NETLIST=$(NETLIST) AREA_FILE=$(AREA_FILE) SDC_FILE=$(SDC_FILE)
 
-$(eval $(call content_stamp,pnr_floorplan,flow/load.tcl flow/floorplan.tcl $(SDC_FILE)))
-$(eval $(call content_stamp,pnr_pdn,flow/load.tcl flow/pdn.tcl))
-$(eval $(call content_stamp,pnr_global_place,flow/load.tcl flow/global_place.tcl flow/spares.tcl flow/scan_chains.tcl flow/scan_order.tcl $(SDC_FILE)))
-$(eval $(call content_stamp,pnr_place,flow/load.tcl flow/place.tcl $(SDC_FILE)))
+$(eval $(call content_stamp,$(PNR_TAG)pnr_floorplan,flow/load.tcl flow/floorplan.tcl $(SDC_FILE)))
+$(eval $(call content_stamp,$(PNR_TAG)pnr_pdn,flow/load.tcl flow/pdn.tcl))
+$(eval $(call content_stamp,$(PNR_TAG)pnr_global_place,flow/load.tcl flow/global_place.tcl flow/spares.tcl flow/scan_chains.tcl flow/scan_order.tcl $(SDC_FILE)))
+$(eval $(call content_stamp,$(PNR_TAG)pnr_place,flow/load.tcl flow/place.tcl $(SDC_FILE)))
 
 # Run one OpenROAD stage: script, log name
 define run_openroad
@@ -22,16 +24,16 @@ define run_openroad
 	echo "pnr: $(2) finished in $$(( $$(date +%s) - start )) s" | tee -a $(PNR_DIR)/logs/$(2).log
 endef
 
-$(PNR_DIR)/1_floorplan.odb: $(BUILD)/stamps/pnr_floorplan.sha256 $(NETLIST) $(AREA_FILE) $(PLATFORM)/.done
+$(PNR_DIR)/1_floorplan.odb: $(BUILD)/stamps/$(PNR_TAG)pnr_floorplan.sha256 $(NETLIST) $(AREA_FILE) $(PLATFORM)/.done
 	$(call run_openroad,flow/floorplan.tcl,1_floorplan)
 
-$(PNR_DIR)/2_pdn.odb: $(BUILD)/stamps/pnr_pdn.sha256 $(PNR_DIR)/1_floorplan.odb
+$(PNR_DIR)/2_pdn.odb: $(BUILD)/stamps/$(PNR_TAG)pnr_pdn.sha256 $(PNR_DIR)/1_floorplan.odb
 	$(call run_openroad,flow/pdn.tcl,2_pdn)
 
-$(PNR_DIR)/3_gpl.odb: $(BUILD)/stamps/pnr_global_place.sha256 $(PNR_DIR)/2_pdn.odb
+$(PNR_DIR)/3_gpl.odb: $(BUILD)/stamps/$(PNR_TAG)pnr_global_place.sha256 $(PNR_DIR)/2_pdn.odb
 	$(call run_openroad,flow/global_place.tcl,3_gpl)
 
-$(PNR_DIR)/3_place.odb: $(BUILD)/stamps/pnr_place.sha256 $(PNR_DIR)/3_gpl.odb
+$(PNR_DIR)/3_place.odb: $(BUILD)/stamps/$(PNR_TAG)pnr_place.sha256 $(PNR_DIR)/3_gpl.odb
 	$(call run_openroad,flow/place.tcl,3_place)
 
 .PHONY: floorplan pdn gpl place check_floorplan

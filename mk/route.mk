@@ -3,32 +3,33 @@
 ROUTE_WORK ?= $(BUILD)/route_work
 KLAYOUT ?= klayout
 
-$(eval $(call content_stamp,pnr_cts,flow/load.tcl flow/reports.tcl flow/hold.tcl flow/scan_order.tcl flow/scan_restitch.tcl flow/cts.tcl $(SDC_FILE)))
-$(eval $(call content_stamp,pnr_global_route,flow/load.tcl flow/reports.tcl flow/hold.tcl flow/guides.tcl flow/scan_order.tcl flow/global_route.tcl $(SDC_FILE)))
-$(eval $(call content_stamp,pnr_detail_route,flow/load.tcl flow/detail_route.tcl))
-$(eval $(call content_stamp,pnr_eco,flow/load.tcl flow/reports.tcl flow/hold.tcl flow/guides.tcl flow/scan_order.tcl flow/eco.tcl $(SDC_FILE)))
-$(eval $(call content_stamp,pnr_final,flow/load.tcl flow/reports.tcl flow/hold.tcl flow/scan_order.tcl flow/final.tcl $(SDC_FILE)))
-$(eval $(call content_stamp,pnr_gds,scripts/stream_gds.py))
+$(eval $(call content_stamp,$(PNR_TAG)pnr_cts,flow/load.tcl flow/reports.tcl flow/hold.tcl flow/scan_order.tcl flow/scan_restitch.tcl flow/cts.tcl $(SDC_FILE)))
+$(eval $(call content_stamp,$(PNR_TAG)pnr_global_route,flow/load.tcl flow/reports.tcl flow/hold.tcl flow/guides.tcl flow/scan_order.tcl flow/global_route.tcl $(SDC_FILE)))
+$(eval $(call content_stamp,$(PNR_TAG)pnr_detail_route,flow/load.tcl flow/detail_route.tcl))
+$(eval $(call content_stamp,$(PNR_TAG)pnr_eco,flow/load.tcl flow/reports.tcl flow/hold.tcl flow/guides.tcl flow/scan_order.tcl flow/eco.tcl $(SDC_FILE)))
+$(eval $(call content_stamp,$(PNR_TAG)pnr_final,flow/load.tcl flow/reports.tcl flow/hold.tcl flow/scan_order.tcl flow/final.tcl $(SDC_FILE)))
+$(eval $(call content_stamp,$(PNR_TAG)pnr_gds,scripts/stream_gds.py))
 
 # The chains are stitched again after the tree, so the stage holds them to
 # the scan targets before it counts as done.
-$(PNR_DIR)/4_cts.odb: $(BUILD)/stamps/pnr_cts.sha256 $(PNR_DIR)/3_place.odb
+$(PNR_DIR)/4_cts.odb: $(BUILD)/stamps/$(PNR_TAG)pnr_cts.sha256 $(PNR_DIR)/3_place.odb
 	$(call run_openroad,flow/cts.tcl,4_cts)
-	@$(PNR_ENV) CHECK_DB=$@ $(OPENROAD) scripts/check_floorplan.tcl > $(PNR_DIR)/logs/4_cts_scan.log 2>&1 || { \
+	@$(PNR_ENV) CHECK_DB=$@ CHECK_SYNCHRONIZERS=$(CHECK_SYNCHRONIZERS) $(OPENROAD) scripts/check_floorplan.tcl \
+		> $(PNR_DIR)/logs/4_cts_scan.log 2>&1 || { \
 		grep FAIL $(PNR_DIR)/logs/4_cts_scan.log; rm -f $@; echo "pnr: the restitched chains fail the scan targets"; exit 1; }
 	@grep -E '^PASS (chain|scan)' $(PNR_DIR)/logs/4_cts_scan.log | tail -3
 
-$(PNR_DIR)/5_1_grt.odb: $(BUILD)/stamps/pnr_global_route.sha256 $(PNR_DIR)/4_cts.odb
+$(PNR_DIR)/5_1_grt.odb: $(BUILD)/stamps/$(PNR_TAG)pnr_global_route.sha256 $(PNR_DIR)/4_cts.odb
 	$(call run_openroad,flow/global_route.tcl,5_1_grt)
 
-$(PNR_DIR)/5_2_route.odb: $(BUILD)/stamps/pnr_detail_route.sha256 $(PNR_DIR)/5_1_grt.odb
+$(PNR_DIR)/5_2_route.odb: $(BUILD)/stamps/$(PNR_TAG)pnr_detail_route.sha256 $(PNR_DIR)/5_1_grt.odb
 	$(call run_openroad,flow/detail_route.tcl,5_2_route)
 
 # Repair the last violations in up to three rounds
 # A round that finds nothing to repair keeps its input, and the stage stops.
 ECO_ROUNDS := 1 2 3
 export ECO_ROUND
-$(PNR_DIR)/5_3_eco.odb: $(BUILD)/stamps/pnr_eco.sha256 $(PNR_DIR)/5_2_route.odb
+$(PNR_DIR)/5_3_eco.odb: $(BUILD)/stamps/$(PNR_TAG)pnr_eco.sha256 $(PNR_DIR)/5_2_route.odb
 	@rm -f $(PNR_DIR)/5_3_eco_round*.odb
 	@for round in $(ECO_ROUNDS); do \
 		$(MAKE) --no-print-directory eco_round ECO_ROUND=$$round || exit 1; \
@@ -44,7 +45,7 @@ $(PNR_DIR)/5_3_eco.odb: $(BUILD)/stamps/pnr_eco.sha256 $(PNR_DIR)/5_2_route.odb
 eco_round:
 	$(call run_openroad,flow/eco.tcl,5_3_eco_round$(ECO_ROUND))
 
-$(PNR_DIR)/6_final.odb: $(BUILD)/stamps/pnr_final.sha256 $(PNR_DIR)/5_3_eco.odb
+$(PNR_DIR)/6_final.odb: $(BUILD)/stamps/$(PNR_TAG)pnr_final.sha256 $(PNR_DIR)/5_3_eco.odb
 	$(call run_openroad,flow/final.tcl,6_final)
 
 $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v: $(PNR_DIR)/6_final.odb
@@ -53,7 +54,7 @@ $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v: $(PNR_DIR)/6_final.odb
 # KLayout takes the format from the file name, so the temporary file ends
 # in .gds. It reads the kit's technology file of the memory-release copy, and the
 # script hands it absolute LEF paths because the file's own are relative.
-$(PNR_DIR)/6_final.gds: $(BUILD)/stamps/pnr_gds.sha256 $(PNR_DIR)/6_final.def
+$(PNR_DIR)/6_final.gds: $(BUILD)/stamps/$(PNR_TAG)pnr_gds.sha256 $(PNR_DIR)/6_final.def
 	@echo "pnr: streaming $@, log in $(PNR_DIR)/logs/6_gds.log"
 	@$(KLAYOUT) -zz -rd platform=$(PLATFORM) -rd def_file=$(PNR_DIR)/6_final.def \
 		-rd out_file=$(@:.gds=.new.gds) -r scripts/stream_gds.py > $(PNR_DIR)/logs/6_gds.log 2>&1 || { \

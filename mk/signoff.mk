@@ -26,27 +26,33 @@ signoff-own: $(FINAL_DB) $(BUILD)/pnr/6_final.gds
 	if [ $$status -ne 0 ]; then echo "signoff: an own check failed"; fi; \
 	exit $$status
 
-# Rebuild every stage, ECO 1 and the hand-off views, then run the sign-off
-# command and the own checks on both layouts
-# The ECO's views come before its run, because signoff holds the committed
-# ones to them. A failed step is counted and the rest still run, but a layout
-# that could not be built is not judged, so that no stale database is signed
-# off. SIGNOFF_FLAGS passes options such as --record to the command.
+# Rebuild both layouts and the hand-off views, then run the sign-off
+# command and the own checks on each
+# The two layouts are built side by side, each with THREADS threads, and
+# each is then made again alone, so that one that failed is tried once
+# more and a layout that could not be built is not judged, so that no stale
+# database is signed off. The patched layout's views come before its run,
+# because signoff holds the committed ones to them. A failed step is counted
+# and the rest still run. SIGNOFF_FLAGS passes options such as --record to
+# the command.
 signoff:
 	@status=0; \
+	echo "signoff: base and patched layouts, side by side"; \
+	$(MAKE) --no-print-directory -k -j 2 $(FINAL_DB) $(BUILD)/pnr/6_final.gds patched_gds || \
+		echo "signoff: a layout failed, trying each again alone"; \
 	echo "signoff: base layout"; \
 	if $(MAKE) --no-print-directory $(FINAL_DB) $(BUILD)/pnr/6_final.gds; then \
 		signoff run signoff/chinle_ptw.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 		$(MAKE) --no-print-directory signoff-own || status=1; \
-		echo "signoff: ECO 1 layout"; \
-		if $(MAKE) --no-print-directory eco1 eco1_gds eco1_synth eco1_handoff; then \
-			signoff run signoff/chinle_ptw_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-			$(MAKE) --no-print-directory eco1_checks || status=1; \
-		else \
-			status=1; echo "signoff: FAIL ECO 1 was not built, so it is not judged"; \
-		fi; \
 	else \
-		status=1; echo "signoff: FAIL the base layout was not built, so neither layout is judged"; \
+		status=1; echo "signoff: FAIL the base layout was not built, so it is not judged"; \
+	fi; \
+	echo "signoff: patched layout"; \
+	if [ -f $(FINAL_DB) ] && $(MAKE) --no-print-directory patched_gds patched_synth patched_handoff; then \
+		signoff run signoff/chinle_ptw_patched.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+		$(MAKE) --no-print-directory patched_checks || status=1; \
+	else \
+		status=1; echo "signoff: FAIL the patched layout or the base it is held to was not built, so it is not judged"; \
 	fi; \
 	if [ $$status -ne 0 ]; then echo "signoff: a step failed"; fi; \
 	exit $$status

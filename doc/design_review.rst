@@ -6,7 +6,7 @@ through the plan and reported each fault that they could demonstrate with
 a failing case. The plan was then fixed, and the revised plan went through
 the same kind of review, which added rows R2-1 to R2-6. The plans for
 release 1.2, 1.3 and 1.4 added rows R3-1 to R3-5, R4-1 to R4-6 and R5-1
-to R5-6. Entries marked planned name a test or run that does not exist
+to R5-6, and three defects of release 1.4 added R6-1 to R6-3. Entries marked planned name a test or run that does not exist
 yet.
 
 .. list-table::
@@ -468,6 +468,47 @@ yet.
      - Both stages and the inverter between them are bound within one
        group.
      - ECO 1's binding report, run 17.
+   * - R6-1
+     - serious
+     - A prefetch probe outranks continuations one cycle after it is
+       queued. The wait was aged by ``4'(~wait[3])``, and a size cast
+       widens the bit before inverting it, so the count ran 0, 15, 13 and
+       so on, and its bit 3 turned on and off. With 15 walks hitting, the
+       probe read rose at S+9 instead of S+15.
+     - The wait is aged by a zero-extended bit, saturates at 8 and counts
+       the queueing edge (``eco/eco2_probe_wait_cfg_reset.patch``). The
+       other size casts of the RTL take a name, a constant or an integer
+       expression, whose value the cast does not change.
+     - The ``prefetch_age`` case of the bench's ``prefetch`` run
+       (prefetch read at exactly S+15): fails on release 1.4's RTL,
+       passes on the patched copy. Sign-off fault
+       ``reverted_probe_wait``.
+   * - R6-2
+     - serious
+     - A write acknowledged before a walk reset is applied again when the
+       register port is reset while ``cfg_req`` is still high. The
+       register port reset cleared the taken level three ``clk_walk``
+       edges after its pin fell, while the request level was still high,
+       so the access started again.
+     - The register port reset clears the taken level only once the walk
+       side sees the request level low.
+     - Unit bench test ``step_held_access_cfg_reset`` (write and read,
+       one fixed case and 20 random rounds at each of three clock
+       phases): fails on release 1.4's RTL, passes on the patched copy.
+       The walk reset proof (64 edges) does not reach this case.
+   * - R6-3
+     - serious
+     - No step of the flow put a synchronizer's second stage right after
+       its first stage, so a first stage could drive the scan input of an
+       unrelated flop (run 14 had ``u_cfg_ack_sync``'s stages on chains 5
+       and 1).
+     - The first stitch and the restitch after the tree keep each first
+       stage and its second stage together, and the spare flops of each
+       group in pairs.
+     - ``check_floorplan`` (synchronizer_stitching) on both layouts, seen
+       to fail on a copy of the placed base with a flop moved between the
+       request synchronizer's stages (``make check_floorplan_split``, run
+       by CI).
    * - M-1
      - minor
      - Found by the message model. After a walk reset alone the in-flight

@@ -17,7 +17,7 @@
                       "build/patched/src/tb/ptw_l2_model.sv", "build/patched/src/tb/ptw_tlb_driver.sv",
                       "build/patched/src/tb/ptw_cfg_driver.sv", "build/patched/src/tb/chinle_ptw_tb.sv"],
             "inc": [], "data": [], "seconds": 10,
-            "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=merge", "+test=prefetch", "+test=prefetch_age", "+test=invalidate", "+test=registers", "+test=axi_errors", "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3", "+test=reset_transfer +seed=4 +verilator+rand+reset+2 +verilator+seed+4", "+test=demand_fault", "+test=evict_interleave"]},
+            "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=merge", "+test=prefetch", "+test=invalidate", "+test=registers", "+test=axi_errors", "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3", "+test=reset_transfer +seed=4 +verilator+rand+reset+2 +verilator+seed+4", "+test=demand_fault", "+test=evict_interleave"]},
   "spec": "doc/specification.rst",
   "model": "build/patched/src/model/ptw_ref.sv",
   "macros": ["fakeram_256x128", "fakeram7_256x34"],

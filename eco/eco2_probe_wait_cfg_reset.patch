@@ -55,7 +55,7 @@ index 50783d1..8aeba90 100644
      end
    end
 diff --git a/tb/chinle_ptw_tb.sv b/tb/chinle_ptw_tb.sv
-index 8cbdbf8..a6de1f5 100644
+index 8cbdbf8..87c6ba3 100644
 --- a/tb/chinle_ptw_tb.sv
 +++ b/tb/chinle_ptw_tb.sv
 @@ -1943,6 +1943,89 @@ module chinle_ptw_tb;
@@ -148,33 +148,15 @@ index 8cbdbf8..a6de1f5 100644
    // ------------------------------------------------------------------
    // invalidate-all
  
-@@ -3717,6 +3800,14 @@ module chinle_ptw_tb;
-     end
-   end
- 
-+  initial begin
-+    wait (started);
-+    if (test == "prefetch_age") begin
+@@ -3713,6 +3796,8 @@ module chinle_ptw_tb;
+     wait (started);
+     if (test == "prefetch") begin
+       test_prefetch();
++      invalidate_all();
 +      test_prefetch_age();
-+      finished = 1;
-+    end
-+  end
-+
-   initial begin
-     wait (started);
-     if (test == "invalidate") begin
-@@ -3785,8 +3876,9 @@ module chinle_ptw_tb;
- 
-   initial begin
-     wait (started);
--    if (!(test inside {"workload", "random", "merge", "prefetch", "invalidate", "registers", "axi_errors",
--                       "resets", "reset_transfer", "demand_fault", "evict_interleave", "walk_reset_same_line"})) begin
-+    if (!(test inside {"workload", "random", "merge", "prefetch", "prefetch_age", "invalidate", "registers",
-+                       "axi_errors", "resets", "reset_transfer", "demand_fault", "evict_interleave",
-+                       "walk_reset_same_line"})) begin
-       fail($sformatf("unknown test %s", test));
        finished = 1;
      end
+   end
 diff --git a/tests/regs_bridge_tb.sv b/tests/regs_bridge_tb.sv
 index bcce50e..fbc595e 100644
 --- a/tests/regs_bridge_tb.sv
@@ -352,15 +334,3 @@ index bcce50e..fbc595e 100644
  
      $display("[%0t] worst cfg_ack latency %0d edges", $time, worst_latency);
      $display("[%0t] read data stable for at least %.3f ns when taken", $time,
-diff --git a/tests/run_bench.sh b/tests/run_bench.sh
-index 4252f3f..81a5c84 100755
---- a/tests/run_bench.sh
-+++ b/tests/run_bench.sh
-@@ -14,6 +14,7 @@ runs=(
-   "+test=random +seed=2"
-   "+test=merge"
-   "+test=prefetch"
-+  "+test=prefetch_age"
-   "+test=invalidate"
-   "+test=registers"
-   "+test=axi_errors"

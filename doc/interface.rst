@@ -580,10 +580,9 @@ Cases where requests meet
        during the reset. A read is never served again once its
        ``cfg_ack`` has risen, and ``cfg_rdata`` keeps that data. Either
        outcome can occur for a ``cfg_ack`` that rises between the first
-       and the third ``clk_walk`` edge after ``rst_walk_n`` falls. This is
-       release 1.3; release 1.2 applies a write again when you still hold
-       ``cfg_req`` high after its ``cfg_ack``, and loses a write whose
-       ``cfg_req`` falls during a walk reset of more than about 30 cycles
+       and the third ``clk_walk`` edge after ``rst_walk_n`` falls. This
+       holds also when the register port is reset afterwards while you
+       still hold ``cfg_req`` high
    * - a register access during a register port reset
      - a write under way when ``rst_cfg_n`` falls may or may not be
        applied; ``cfg_ack`` is low from the fourth ``clk_cfg`` edge

@@ -566,11 +566,9 @@ domain is ready again, no port accepts a transfer.
        are swept after the reset.
      - the outstanding bits, and the bridge's read data register, which
        has no reset
-     - In release 1.3, an access whose ``cfg_ack`` had risen when the
-       reset took effect is never served again, and any other access is
-       applied once after the reset (Register accesses across a walk
-       reset below). Release 1.2 serves a request level again if it is
-       still high once the hold-off ends.
+     - An access whose ``cfg_ack`` had risen when the reset took effect
+       is never served again, and any other access is applied once after
+       the reset (Register accesses across a walk reset below).
    * - ``rst_cfg_n`` alone
      - the cfg side's request level, ``cfg_ack`` and ``cfg_rdata``, and
        the walk side's pending replay
@@ -690,8 +688,8 @@ after the reset. Between edges 1 and 3 either outcome can occur. This
 window of two edges lies inside the first 12 edges, which the testbench
 leaves free.
 
-Release 1.2 has neither the record nor the new synchronizer, and its
-hold-off is 16 cycles. It serves any request level that is still high once
+The frozen RTL, which the base layout keeps, has neither the record nor
+the new synchronizer, and its hold-off is 16 cycles. It serves any request level that is still high once
 the hold-off ends, so a write whose
 host holds ``cfg_req`` after ``cfg_ack`` is applied again after a reset
 that should have cleared it. A write whose walk side acknowledged it just
@@ -1034,57 +1032,28 @@ path (``make setup_paths``: slot tag to ``rsp_data``, +5.8 ps at SS). The
 netlist then has 51,257 cells and 5,931.5 um², and fills 50.35% of the
 core.
 
-Release 1.3 changes the register port bridge (Register accesses across a
-walk reset) by a functional ECO, and the frozen RTL stays as it is.
-``eco/eco1_ack_write.patch`` holds the change, and make applies it to a
-copy of the sources in ``build/eco1/src``. In release 1.3 the ECO added 25
-cells to a base without spare cells, so every mask changed.
-
-From release 1.4 ``flow/eco1.tcl`` makes the same change on the spare
-cells of the base (Spare cells), with metal and vias alone. The changed
-cones of the patched netlist are mapped by hand to the spare types: the
-AND3 and AND5 gates become chains of AND2 and NOR2 gates, the NAND3 an
-AND2 and a NAND2, the AO32 an AND2 and an AOI22, each AO22 an AOI22 whose
-inverter is taken into the NOR2 that applies the register port reset, and
-the AOI21 an AOI22 with both B inputs on one net. That gives 5 flops and
-25 gates.
+Two later changes are kept as patches, and the frozen RTL stays as it is.
+Make applies them in order to a copy of the sources in
+``build/patched/src``.
 
 .. list-table::
    :header-rows: 1
 
-   * - spare type
-     - cells of ECO 1
-   * - SDFHx1 on ``clk_walk``
-     - 5 (``replay_pending``, ``level_taken``, ``acknowledged_since``
-       and the two stages of ``u_cfg_ack_sync``)
-   * - INVx1
-     - 4
-   * - NOR2x1, AND2x2
-     - 5 each
-   * - AOI22x1, OA21x2
-     - 3 each
-   * - OR2x2, AO21x1
-     - 2 each
-   * - NAND2x1
-     - 1
+   * - patch
+     - change
+   * - ``eco/eco1_ack_write.patch``
+     - the register port bridge across a walk reset (Register accesses
+       across a walk reset), with its unit bench test and proof
+   * - ``eco/eco2_probe_wait_cfg_reset.patch``
+     - the probe wait count (Prefetch), and the bridge's taken level held
+       through a register port reset, with a bench test of each
 
-The six groups beside the bridge hold 12 ``clk_walk`` flops, 24
-inverters and 12 of each two-input gate, so the change fits there with
-room to spare. Each flop is bound to a spare flop on an ungated
-``clk_walk`` leaf nearest its loads. The synchronizer's two stages and
-the inverter between them are bound within one group, and its first stage
-only to a spare flop that has a successor on its chain. Each gate is
-bound to the nearest free spare of its type. The script breaks the tie
-connections of the used inputs, destroys the touched nets' wires, routes
-them incrementally, repairs hold with the groups' BUFx2 and HB1xp67
-cells alone, and writes the layout before extraction. Used spares keep
-their names and places, so the chains, the clock tree and every cell stay
-as in the base. The script reports each bound cell with its distance to
-its loads, and ``make eco1_gds`` compares the two GDS files layer by
-layer and lists the masks that changed. Equivalence of the ECO netlist to
-the synthesized copy, and the base's ports, pins, pin order, outline,
-placement, base layers and clock tree, are held by the sign-off
-configuration ``chinle_ptw_eco1``.
+The block's layout is the patched copy laid out by the base flow in the
+frozen outline (``make patched_gds``, in ``build/patched/pnr``), and the
+sign-off configuration ``chinle_ptw_patched`` holds it to the copy and to
+the base's ports, pins, pin order and outline. ``make`` still lays out the
+frozen RTL as the base (configuration ``chinle_ptw``), which carries the
+same spare cells (Spare cells).
 
 Timing budgets
 --------------
@@ -1214,8 +1183,8 @@ neither resize nor swap a base cell.
 Spare cells
 ~~~~~~~~~~~
 
-From release 1.4 the base carries spare cells, so that a later fix can be
-made by changing metal and via layers alone. ``flow/spares.tcl`` adds the
+Both layouts carry spare cells, so that a later fix can be made by
+changing metal and via layers alone. ``flow/spares.tcl`` adds the
 groups after global placement and before the scan chains are stitched,
 and detailed placement legalizes them with the logic. Each group holds 22
 cells.
@@ -1251,11 +1220,12 @@ cells.
      - 1 each
      -
 
-The mix follows ECO 1, the one change made so far, mapped to these types.
-Its five flops are on ungated ``clk_walk``, and its gates become about
-29 inverters and two-input gates once its AND3, AND5, NAND3 and AO32 cells
-are split into two-input gates and its AO22 is made an AOI22 and an
-inverter (25 in the final mapping, in RTL freeze). A group therefore
+The mix follows the bridge change of ``eco/eco1_ack_write.patch``
+mapped to these types. Its five flops are on ungated ``clk_walk``, and
+its gates become about 29 inverters and two-input gates once its AND3,
+AND5, NAND3 and AO32 cells are split into two-input gates and its AO22 is
+made an AOI22 and an inverter (25 in the mapping that release 1.4 bound
+to the spares). A group therefore
 holds four inverters and two of each two-input gate, against one inverter
 and one two-input gate of each kind in the first list. The groups beside the register port bridge also hold
 two SDFHx1 on ``clk_cfg``, for changes on the cfg side of the bridge.
@@ -1268,8 +1238,9 @@ which gives 31 groups over the 20,200 um² of cell area, one for each
 north core edges and data pair 0, where only two grid groups lie within
 30 um of its centroid. Four more groups are placed on rings of 14 um and
 22 um round the centroid, at least 9 um from every other group, which
-gives six groups within 30 um: room for ECO 1 (5 flops and 25 gates in
-five of them) with one group to spare. The 35 groups hold 782 cells (82 flops,
+gives six groups within 30 um: room for the bridge change of
+``eco/eco1_ack_write.patch`` (5 flops and 25 gates in five of them) with
+one group to spare. The 35 groups hold 782 cells (82 flops,
 12 of them on ``clk_cfg``) and 85.0 um², which is 1.5% of the cells and
 0.24 points of the core's utilization. Their places are listed in
 *Chinle-PTW integration* (Spare cells).

@@ -140,7 +140,8 @@ patched_rule: $(PATCHED_DIR)/src.done
 		tail -1 $(abspath $(PATCHED_DIR))/ack_write_rule/$$task/status; \
 	done
 
-# Draw the patched layout by unit
+# Draw the patched layout by unit, with the spare groups in red
 PATCHED_PICTURE ?= runs/images/final_run$(PATCHED_HANDOFF_RUN).png
-patched_picture:
-	@$(MAKE) --no-print-directory picture PICTURE=$(PATCHED_PICTURE) PICTURE_STAGE=6_final $(PATCHED_PNR_VARS)
+patched_picture: $(PATCHED_DB)
+	echo "read_db $<; write_def $(PATCHED_PNR)/6_final_picture.def" | $(OPENROAD) > /dev/null
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(PLATFORM) $(PATCHED_PNR)/6_final_picture.def $(PATCHED_PICTURE) '^spare_'

@@ -219,3 +219,14 @@ only from routed runs.
      - 54,261
      - 7,073.0
      - 018_release_1_4.rst
+   * - 19
+     - 3102ce9 (base) and 5c56a7b (patched), the RTL of the patches as at 622c5b6
+     - make gds and make patched_gds side by side from an empty build folder, then sign-off of both: the frozen RTL as the base and the patched RTL, release 1.5; SIGNOFF PASS for both configurations, the views check failed on the patched layout
+     - +12.6 (extracted), base +17.6
+     - 0
+     - +2.1 at FF (extracted), base +3.5
+     - 0
+     - 0
+     - 54,231
+     - 7,060.4
+     - 019_release_1_5.rst

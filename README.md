@@ -9,63 +9,60 @@ It is one flat block, `chinle_ptw`, on ASAP7 at 800 MHz, with about 50,000
 standard cells and ten SRAM macros (eight fakeram_256x128 data slices and
 two fakeram7_256x34 tag macros).
 
-![Routed layout, cells coloured by unit](runs/images/final_run16.png)
+![Routed layout, cells coloured by unit](runs/images/final_run19.png)
 
-The picture is the routed layout of run 16 (the base of release 1.4)
-without fill: the walk slots in blue, the fill path in brown with its
-decoder in red, the read unit in olive, the lookup unit in pink (its line
-registers in the macro channels), the lookup decoder in purple, the
-registers in black, the register-port bridge in green, the clock tree in
-orange and the 35 spare cell groups highlighted in red. The L2 port is on
-the north edge, the TLB port on the south edge, and the register port,
-clocks and scan on the west edge.
+The picture is the routed layout of run 19 (release 1.5) without fill:
+the walk slots in blue, the fill path in brown with its decoder in red,
+the read unit in olive, the lookup unit in pink (its line registers in
+the macro channels), the lookup decoder in purple, the registers in
+black, the register-port bridge in green, the clock tree in orange and
+the 35 spare cell groups highlighted in red. The L2 port is on the north
+edge, the TLB port on the south edge, and the register port, clocks and
+scan on the west edge.
 
-Release 1.4 is ECO 1 made on the spare cells of the base, the layout that
-`make` builds from the frozen RTL with 35 spare cell groups, with metal and
-vias alone: runs 16 (base) and 17 (ECO) of the development build, and
-run 18, the release build. `make signoff SIGNOFF_FLAGS=--record`, run
-from a clean checkout with an empty build folder, gave SIGNOFF PASS for
-the base configuration `chinle_ptw` and for the ECO's configuration
-`chinle_ptw_eco1`, and `signoff run --release` passed both. Every
-project check passed on both layouts (`runs/018_release_1_4.rst`). Run
-18 has the cells, places and connections of runs 16 and 17 exactly; its
-wires differ on M2 to M7, because the clock tree stage mirrored two delay
-buffers differently (open items, under Status).
+Release 1.5 is the patched RTL, the frozen RTL with the two patches of
+`eco/` applied, laid out by the base flow in the frozen floorplan with 35
+spare cell groups (run 19, `build/patched`). `make` also lays out the
+frozen RTL itself as the base. Sign-off gave SIGNOFF PASS for the base
+configuration `chinle_ptw` and for the release's configuration
+`chinle_ptw_patched` (`runs/019_release_1_5.rst`). Every project check
+passed on both layouts but one: `make check_views` fails on the release's
+views, which read up to 1.7 ps more hold slack on `req_valid` than the
+block at SS, against its 1 ps tolerance. Run 19 is a development build;
+the clean release build of 1.5 has not been completed (Status).
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_walk period, setup | 1.25 ns, slack at least 0; the base and ECO 1 at least +4 ps at SS | +11.0 ps at SS on the base and on ECO 1, extracted (run 13: +2.3 ps) | runs 16, 17 |
-| hold | slack at least 0; the base at least +3 ps at FF | +3.9 ps at FF, +10.8 ps at TT, +21.8 ps at SS | runs 16, 17 |
-| ECO 1 | metal only: no cell added, removed, moved or resized | 0, 0, 0, 0; 30 spares bound; masks M1 to M5 and V1 to V4 changed | run 17 |
-| spare cells | about 1.5% of cells; at least five groups within 30 um of the bridge; every spare flop on a chain and none last | 35 groups, 782 cells (1.4%), 85.0 um2; six groups beside the bridge; 82 spare flops on the chains, none last | run 16 |
-| hold cells | at most 1,500 and 150 um2, at most 500 on scan inputs | 1,202, 106.3 um2, 408 on scan inputs | run 16 |
-| cells | about 50,000 | 51,274 synthesized (ECO 1 copy), 54,261 placed and routed | run 17 |
-| SLVT share | at most 35% | 4.76% | run 17 |
-| starting utilization | 50% | 50.35% in the frozen outline | run 16 |
-| die outline | 331.344 um x 113.130 um, 37,484.9 um2 | as the limit | run 17 |
-| macro area | 11,980 to 11,995 um2 | 11,986.0 um2 | run 17 |
-| router markers | 0 | 0 | run 17 |
-| static IR drop, bump fed | at most 2% | 1.47% on VDD, 1.56% on VSS (10.9 mV) | run 17 |
-| power, workload | | 47.6 mW, of which 1.36 mW leakage | run 17 |
-| clk_walk register skew, SS and FF | at most 125 ps, ECO 1 within 2 ps of the base | 72.5 ps, 58.8 ps on both (run 13: 78.2 ps, 57.6 ps) | runs 16, 17 |
-| clk_walk insertion delay | at most 600 ps (SS), 400 ps (FF), ECO 1 within 2 ps of the base | 524.8 ps, 335.6 ps on both (run 13: 532.9 ps, 337.3 ps) | runs 16, 17 |
-| scan | chains within one flop, every scan flop on a chain, flush through all eight | 1,007 to 1,008 flops on clk_walk, 92 on clk_cfg, 7,142 flops, flush passed | run 17 |
-| DRC and LVS | clean | clean | run 17 |
-| coverage | 90% of lines and branches | 100% and 100% | ECO 1 copy |
-| mutants | 85% and 70% caught | 29 of 30, 20 of 20 | ECO 1 copy |
+| clk_walk period, setup | 1.25 ns, slack at least 0; both layouts at least +4 ps at SS | +12.6 ps at SS on the release, +17.6 ps on the base, extracted | run 19 |
+| hold | slack at least 0; the base at least +3 ps at FF | release +2.1 ps at FF, +13.6 ps at TT, +22.9 ps at SS; base +3.5 ps at FF | run 19 |
+| spare cells | about 1.5% of cells; at least five groups within 30 um of the bridge; every spare flop on a chain and none last | 35 groups, 782 cells (1.4%), 85.0 um2; six groups beside the bridge; 82 spare flops on the chains, none last, each group's pair together | run 19 |
+| synchronizer stitching | each first stage followed by its own second stage alone | 6 of 6 on the release, 5 of 5 on the base | run 19 |
+| hold cells | at most 1,500 and 150 um2, at most 500 on scan inputs | 1,111, 97.6 um2, 379 on scan inputs (base 1,170, 103.5 um2, 399) | run 19 |
+| cells | about 50,000 | 51,294 synthesized, 54,231 placed and routed | run 19 |
+| SLVT share | at most 35% | 4.31% | run 19 |
+| starting utilization | 50% | 50.36% in the frozen outline | run 19 |
+| die outline | 331.344 um x 113.130 um, 37,484.9 um2 | as the limit | run 19 |
+| macro area | 11,980 to 11,995 um2 | 11,986.0 um2 | run 19 |
+| router markers | 0 | 0 | run 19 |
+| static IR drop, bump fed | at most 2% | 1.47% on VDD, 1.56% on VSS (10.9 mV) | run 19 |
+| power, workload | | 47.4 mW, of which 1.36 mW leakage | run 19 |
+| clk_walk register skew, SS and FF | at most 125 ps | 65.2 ps, 55.3 ps | run 19 |
+| clk_walk insertion delay | at most 600 ps (SS), 400 ps (FF) | 485.6 ps, 311.1 ps | run 19 |
+| scan | chains within one flop, every scan flop on a chain, flush through all eight | 1,007 to 1,008 flops on clk_walk, 92 on clk_cfg, 7,147 flops, flush passed | run 19 |
+| DRC and LVS | clean | clean | run 19 |
+| hand-off views | no more than 1 ps optimistic at any port | 1.7 ps more hold slack on `req_valid` at SS, 1.0 ps at TT (missed) | run 19 |
+| coverage | 90% of lines and branches | 100% and 100% | patched copy |
+| mutants | 85% and 70% caught | 29 of 30, 20 of 20 | patched copy |
 | hit latency | at most 5 cycles | 5 | bench, workload run |
 | fill wake | at most 1 cycle | 1 | bench, workload run |
 | lookups per cycle | at least 0.95 | 1.000 | bench, workload run |
 | fill cycles per line | at most 2.0 | 2.000 | bench, workload run |
 
-The figures come from the build of runs 16 and 17 (`runs/016_spare_cells.rst`,
-`runs/017_eco1_metal_only.rst`). The release build, run 18, gave the
-same figures, but for the base's setup at FF (+300.5 ps against
-+299.8 ps), since its wires differ (`runs/018_release_1_4.rst`).
-`runs/runs.rst` has every run, and `runs/signoff.csv` the recorded
-sign-off figures of both configurations.
+The figures come from run 19 (`runs/019_release_1_5.rst`), the release's
+layout unless the base is named. `runs/runs.rst` has every run, and
+`runs/signoff.csv` the recorded sign-off figures of both configurations.
 
 ## Status
 
@@ -94,45 +91,59 @@ by end point class (*Chinle-PTW specification*, Hold repair). The ECO
 stage (`make eco`, up to three rounds on the routed database) repairs
 the last setup, hold and slew misses.
 
-The register port bridge is changed by ECO 1, with the frozen RTL,
-bench and constraints left as they are. From release 1.4 the base flow
-adds 35 spare cell groups after global placement (`flow/spares.tcl`),
-and ECO 1 is made on them with metal and vias alone.
+Two later RTL changes are kept as patches in `eco/`, with the frozen RTL,
+bench and constraints left as they are: the register port bridge across a
+walk reset (`eco1_ack_write.patch`), and the probe wait and the bridge's
+record across a register port reset (`eco2_probe_wait_cfg_reset.patch`).
+Make applies them to a copy in `build/patched/src` and lays the copy out
+with the base flow (`make patched_gds`). The flow adds 35 spare cell
+groups after global placement (`flow/spares.tcl`) to both layouts, and
+stitches each synchronizer's second stage right after its first stage.
 
-Open, with their figures and causes in `runs/018_release_1_4.rst`,
-`runs/016_spare_cells.rst`, `runs/017_eco1_metal_only.rst` and
-`runs/011_hold_cells.rst`:
+ECO 1's metal-only layout of release 1.4 is no longer built. Its script
+`flow/eco1.tcl`, its configuration `signoff/chinle_ptw_eco1.toml` with
+`eco/design_eco1.json`, its fault `tests/faults/eco1_reverted_bridge.patch`
+and the mask comparison `scripts/compare_masks.py` stay in the tree and
+run at a6754fa, whose `mk/eco1.mk` builds them.
 
-- Two clean builds at eight threads are equal through placement, but
-  not from the clock tree on: `optimize_mirroring` at the end of the tree
-  stage mirrored two identical delay buffers stacked at one x
-  (`u_lookup/g_line[2].u_gate/delaybuf_11_clk_walk` and `_12`) the other
-  way round in one of three runs from the same placed database (HPWL
-  409,163.2 um against 409,162.5 um). The final layouts of runs 16 and 18
-  have the same cells, places, orientations and connections, and their
-  GDS differ only in wires on M2 to M7 (1.6 um2 of XOR in all). Leaving
-  the mirroring out of the tree stage, or breaking its ties by name, is
-  the fix to try next.
-- Hold slack at FF is +3.9 ps (run 16), against the +3 ps target.
-- ECO 1's hold repair with spare buffers and hold cells is written but
-  has not run, because no touched end point needed it (run 17).
+Open, with their figures and causes in `runs/019_release_1_5.rst`,
+`runs/018_release_1_4.rst` and `runs/011_hold_cells.rst`:
+
+- The clean release build of 1.5 was not completed in time. A second build
+  of the same commit, started beside run 19 at the same thread counts,
+  gave databases equal byte for byte to run 19's through global route on
+  the base, and through the tree stage on the patched layout, whose global
+  route database differs in its bytes but writes the same DEF and route
+  guides. It was stopped before its detailed route ended, so the
+  repeatability of the final layouts and the rebuilt check of the views
+  against a second build were not seen.
+- `make check_views` fails on the release's views: through them
+  `req_valid` reads 1.7 ps more hold slack at SS, and 1.0 ps at TT, than
+  the block, against the 1 ps tolerance (*Chinle-PTW integration*, Port
+  timing through the views). The views' input arcs are single values, so
+  the cause lies in how the block's load on that port is modelled; it was
+  not traced.
+- Hold slack at FF is +2.1 ps on the release and +3.5 ps on the base; the
+  +3 ps target is held for the base alone.
 - Only one narrower set of scan link margins was routed, and the leaves
   of a chain are ordered by position, not by clock arrival.
-- Mutant 25 of the sign-off draw survives (mutant 25 of the ECO's draw
-  too): it changes the register port only when `cfg_req` rises while
-  `cfg_ack` is still high, which the interface forbids
-  (`make cfg_request_rule` proves the rule).
+- Mutant 25 of the sign-off draw survives on both configurations: it
+  changes the register port only when `cfg_req` rises while `cfg_ack` is
+  still high, which the interface forbids (`make cfg_request_rule` proves
+  the rule).
 - Held walks of one tag can fill all 16 slots and hold back requests of
   other tags (`tests/cases/equal_tag_order.rst`).
 - The walk reset rule is proved only to 64 `clk_walk` edges (walk resets
   of up to about 48 cycles with the access in flight), and the proof's
-  unbounded engine did not decide. A second walk reset inside the
-  hold-off of the first now has a unit bench test
-  (`step_walk_reset_in_hold_off` in the patch's `tests/regs_bridge_tb.sv`),
-  which runs in `make eco1_regs_bridge` and CI but not in sign-off's bench
-  check, which runs the block testbench.
-- The check_views input excess is 0.9 ps against its 1 ps tolerance
-  (run 17).
+  unbounded engine did not decide. The proof does not reach a register
+  port reset after a walk reset's hold-off, the case that release 1.4
+  got wrong; it passes on release 1.4's bridge too. The unit bench tests
+  of that case and of a second walk reset inside the hold-off
+  (`tests/regs_bridge_tb.sv` of the copy) run in
+  `make patched_regs_bridge` and CI, but not in sign-off's bench check,
+  which runs the block testbench.
+- The `prefetch_age` case fixes S from the documented select order and
+  checks it only through the demand read at S+4, with one seed.
 
 ## Releases
 
@@ -142,7 +153,47 @@ Open, with their figures and causes in `runs/018_release_1_4.rst`,
 | 1.1 | run 10 | 5479209, which gives run 10's figures exactly (+5.3 ps setup at SS, +7.5 ps hold at FF, 57,516 cells, 47.416 mW) |
 | 1.2 | run 12 | none exactly: bb01ac2 is the commit that `make signoff SIGNOFF_FLAGS=--record` and `signoff run --release` passed on, but a clean build of it matches run 12 only through global route (`runs/013_eco1.rst`). Release 1.3 replaces it. |
 | 1.3 | run 15, ECO 1 on run 13 | 6c305ee: its flow, patch and views are those of 9dc7f22, on which `make signoff SIGNOFF_FLAGS=--record` ran from a clean checkout with an empty build folder (SIGNOFF PASS for both configurations), and it holds that run's records (`runs/015_release_1_3.rst`). Later commits change documents only. a3369a9 (run 14) was a candidate that missed the ECO's setup target. |
-| 1.4 | run 18 (release build), ECO 1 on the spare cells of its base; runs 16 and 17 are the development build | a6754fa: its flow, patch and views are those of 768e672 (later commits change the added_cells script and documents only), on which `make signoff SIGNOFF_FLAGS=--record` ran from a clean checkout with an empty build folder (SIGNOFF PASS for both configurations), and it holds that run's records (`runs/018_release_1_4.rst`). Two clean builds agree through placement only (see Status). |
+| 1.4 | run 18 (release build), ECO 1 on the spare cells of its base; runs 16 and 17 are the development build | a6754fa: its flow, patch and views are those of 768e672 (later commits change the added_cells script and documents only), on which `make signoff SIGNOFF_FLAGS=--record` ran from a clean checkout with an empty build folder (SIGNOFF PASS for both configurations), and it holds that run's records (`runs/018_release_1_4.rst`). Two clean builds agree through placement only. |
+| 1.5 | run 19 (development build), the patched RTL laid out by the base flow | the commit that records run 19 (its layouts were built with the flow of 622c5b6 from an empty build folder, the base at eight threads and the patched layout at seven, and signed off with SIGNOFF PASS for both configurations). No clean release build was completed (see Status). |
+
+## Release 1.5
+
+Release 1.5 is run 19: the patched RTL laid out by the base flow, with
+the views in `views/` written from it and held to it by the rebuilt check
+of `signoff/chinle_ptw_patched.toml`. It keeps release 1.4's ports, pins,
+pin order and outline (`[frozen]` against the base), so the abstract is
+unchanged but for its head. What changed:
+
+- A prefetch probe outranked continuations one cycle after it was
+  queued, because its wait was aged by `4'(~wait[3])`, which a size cast
+  widens before inverting. The wait is now aged by a zero-extended bit,
+  saturates at 8 and counts the queueing edge, so the probe read rises at
+  S+15 (release 1.4: S+9). The bench's `prefetch` run checks it (review
+  R6-1).
+- A write acknowledged before a walk reset was applied again when the
+  register port was reset while `cfg_req` was still high. The register
+  port reset now clears the taken level only once the walk side sees the
+  request level low. The patch's unit bench checks it for a write and a
+  read (R6-2).
+- Each synchronizer's second stage is stitched right after its first
+  stage, and `make check_floorplan` holds it, with `make
+  check_floorplan_split` to show it failing (R6-3). The spare flops of a
+  group are stitched in pairs, so a later ECO can bind a synchronizer to
+  one group.
+- The stitching changes the base's scan wiring and hold cells, so no
+  layout could keep release 1.4's base layers, and the patched RTL is
+  laid out by the flow instead of by a metal-only ECO. ECO 1's layout
+  files are no longer built (Status).
+- The interface, specification and integration notes were corrected
+  where they were false of the block, and completed where a user of the
+  ports needed an answer.
+
+Sign-off, at the commit that records run 19:
+
+    SIGNOFF PASS chinle_ptw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS chinle_ptw_patched: 31 passed; not applicable: antenna, levels, record
+
+`signoff run --release` was not run for release 1.5.
 
 ## Release 1.4
 
@@ -275,8 +326,9 @@ You need the installed `signoff` command, which is the project's sign-off,
 and Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog and
 KLayout with the ASAP7 kit of OpenROAD-flow-scripts under `$FLOW_HOME`.
 `make model` needs rumur (Debian package `rumur`), and
-`make cfg_request_rule`, `make tag_pairs` and `make eco1_rule` need SymbiYosys (`sby`) with the yices solver and ABC, and
-the ECO's targets need `patch`. The design has one
+`make cfg_request_rule`, `make tag_pairs` and `make patched_rule` need
+SymbiYosys (`sby`) with the yices solver and ABC, and the patched copy's
+targets need `patch`. The design has one
 level, so flat timing across a hierarchy does not apply.
 
 ## Building and testing
@@ -286,15 +338,17 @@ The test command, which CI runs, is:
     make ci
 
 It runs `signoff` on the lock, design, bench, coverage and mutant checks
-of both configurations (the ECO's on its patched copy), the ECO's unit
-bench, the three formal proofs (`make cfg_request_rule`, `make tag_pairs`
-and `make eco1_rule`) and both Murphi models (`make model`), the flow through global placement with the
-memory-release and floorplan checks, and `signoff run --early` on the placed
-database. The proofs and models run as two jobs under a 30 minute limit, and
+of both configurations (the patched one on its copy), the register and
+bridge unit bench of the copy, the three formal proofs
+(`make cfg_request_rule`, `make tag_pairs` and `make patched_rule`) and
+both Murphi models (`make model`), the flow through global placement with
+the memory-release and floorplan checks, the floorplan check on a layout
+with a split synchronizer, which must fail (`make check_floorplan_split`),
+and `signoff run --early` on the placed database. The proofs and models run as two jobs under a 30 minute limit, and
 a proof or model that fails, ends undecided or is cut off fails CI. `signoff run --early` on the
-ECO's synthesized netlist is left out of CI to keep it near 25 minutes; the
-ECO's full sign-off run in `make signoff` checks its constraints on the
-final layout instead. `.ci/run` installs rsync,
+patched netlist is left out of CI to keep it near 25 minutes; the
+patched layout's full sign-off run in `make signoff` checks its
+constraints on the final layout instead. `.ci/run` installs rsync,
 xvfb, rumur, gcc and patch from Debian's packages where they are missing.
 SymbiYosys and yices are not Debian packages, so CI takes them from the
 machine's Yosys installation and stops when one is missing. Other targets:
@@ -311,18 +365,20 @@ machine's Yosys installation and stops when one is missing. Other targets:
 | `make check_views` | loads the views as chip integration would (pin sides, arcs, port timing at each corner) and holds their port timing to the block's own |
 | `make integration_figures` | the figure tables of `doc/integration.rst` from the release build and its sign-off run |
 | `make added_cells` | cells added after placement by cause, every hold cell by stage, cell and the pins it ends on, and the spare cells by type with the number in use |
-| `make eco1_added_cells` | ECO 1's layout against the base: no cell added, removed or resized, and the spares it bound |
 | `make setup_paths` | the ten worst setup paths of the final layout at SS |
 | `make cfg_request_rule` | the formal proof of the register port's request rule |
 | `make tag_pairs` | the formal proof that the registered tag comparison of the walk slots equals the comparison of the stored tags |
-| `make signoff` | every stage of the base to GDS, ECO 1 and its hand-off views, then `signoff` on both configurations and the project's own checks on both layouts (`SIGNOFF_FLAGS=--record` records the figures) |
-| `make eco1_src eco1_synth` | the frozen sources copied to `build/eco1/src` with `eco/eco1_ack_write.patch` applied, and their synthesis |
-| `make eco1 eco1_gds` | `flow/eco1.tcl` on `build/pnr/6_final.odb`, binding spare cells with metal and vias alone, giving `build/eco1/6_final.odb`, DEF, netlist, SPEF, GDS, the binding report and the list of masks changed (`build/eco1/reports`) |
-| `make eco1_handoff eco1_check_views eco1_update_views` | the hand-off views of the ECO layout, their check, and their copy into `views/` |
-| `make eco1_checks` | the own checks on the ECO layout, `make eco1_added_cells`, and its clk_walk skew and insertion held within 2 ps of the base's |
-| `make eco1_regs_bridge` | the patched register and bridge unit bench |
-| `make eco1_rule` | the bounded proof of the walk reset rule on the patched bridge |
-| `make eco1_integration_figures` | the figure tables of `doc/integration.rst` from the ECO layout |
+| `make signoff` | both layouts to GDS side by side, each with `THREADS` threads, and the patched layout's hand-off views, then `signoff` on both configurations and the project's own checks on both layouts (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make patched_src patched_synth` | the frozen sources copied to `build/patched/src` with the patches of `eco/` applied in order, and their synthesis |
+| `make patched patched_gds` | the base flow on the patched netlist, from floorplan to GDS, in `build/patched/pnr` |
+| `make patched_handoff patched_check_views patched_update_views` | the hand-off views of the patched layout, their check, and their copy into `views/` |
+| `make patched_checks` | the own checks on the patched layout |
+| `make patched_added_cells` | `make added_cells` on the patched layout |
+| `make patched_regs_bridge` | the register and bridge unit bench of the patched copy |
+| `make patched_rule` | the bounded proof of the walk reset rule on the patched bridge |
+| `make patched_integration_figures` | the figure tables of `doc/integration.rst` from the patched layout |
+| `make patched_picture` | the layout picture of the patched layout |
+| `make check_floorplan_split` | the floorplan check on the placed base with a flop moved between a synchronizer's stages, which must fail |
 | `make model` | both Murphi models (about two minutes) |
 | `make checks` | scan flush through every chain, the four-state reset check in Icarus, the Vt mix, and clock skew and insertion delay |
 | `make power_sources` | the bump feed points for IR analysis, `signoff/chinle_ptw.sources.toml` |

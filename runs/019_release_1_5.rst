@@ -194,26 +194,38 @@ notes tell the chip to add that much hold margin on the port.
 A second build
 --------------
 
-A clone of 622c5b6 with an empty build folder was started beside the
-development build, with the same two make commands and thread counts. Its
-databases were compared with run 19's by MD5:
+A clone of 622c5b6 with an empty build folder was built beside the
+development build, with the same two make commands and thread counts,
+and its databases were compared with run 19's by MD5:
 
 .. list-table::
    :header-rows: 1
 
-   * - database
+   * - file
      - base
      - patched
    * - ``1_floorplan.odb`` to ``4_cts.odb``
      - equal
      - equal
-   * - ``5_1_grt.odb``
+   * - ``5_1_grt.odb``, ``5_2_route.odb``
      - equal
-     - bytes differ; DEF and route guides written from both are equal
+     - bytes differ; the DEF written from each is equal
+   * - ``5_3_eco.odb``, ``6_final.odb``
+     - equal
+     - bytes differ
+   * - ``6_final.def``, ``6_final.v``, ``6_final.gds``
+     - equal
+     - equal
+   * - ``6_final.spef``
+     - equal but for its ``*DATE`` line
+     - not compared
 
-It ran at low priority behind run 19 and had not finished its detailed
-route when the release was recorded, so the final layouts of two builds
-were not compared, and ``signoff run --release`` was not run.
+So both final layouts repeat exactly in cells, places, wires and masks.
+The patched databases differ in their bytes from global route on, with
+equal DEF and GDS; what differs inside them was not traced. The tree
+stage's mirroring tie of release 1.4 did not occur in this pair, which
+does not show that it cannot. The second build was not signed off, and
+``signoff run --release`` was not run.
 
 What failed or went unchecked
 -----------------------------
@@ -221,7 +233,7 @@ What failed or went unchecked
 - ``make check_views`` on the patched layout, above.
 - Hold at FF on the patched layout is +2.1 ps; the +3 ps target is the
   base's alone, and the base has +3.5 ps.
-- The repeatability of the final layouts, and ``--release``, above.
+- The second build was not signed off, and ``--release`` was not run.
 - The walk reset proof (64 edges) passes on release 1.4's bridge as well,
   so it does not cover the register port reset case; the unit bench test
   does, and it runs in CI but not in sign-off's bench check.

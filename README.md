@@ -28,8 +28,8 @@ configuration `chinle_ptw` and for the release's configuration
 `chinle_ptw_patched` (`runs/019_release_1_5.rst`). Every project check
 passed on both layouts but one: `make check_views` fails on the release's
 views, which read up to 1.7 ps more hold slack on `req_valid` than the
-block at SS, against its 1 ps tolerance. Run 19 is a development build;
-the clean release build of 1.5 has not been completed (Status).
+block at SS, against its 1 ps tolerance. A second clean build gave the
+same final layouts (Status).
 
 ## Targets
 
@@ -109,14 +109,11 @@ run at a6754fa, whose `mk/eco1.mk` builds them.
 Open, with their figures and causes in `runs/019_release_1_5.rst`,
 `runs/018_release_1_4.rst` and `runs/011_hold_cells.rst`:
 
-- The clean release build of 1.5 was not completed in time. A second build
-  of the same commit, started beside run 19 at the same thread counts,
-  gave databases equal byte for byte to run 19's through global route on
-  the base, and through the tree stage on the patched layout, whose global
-  route database differs in its bytes but writes the same DEF and route
-  guides. It was stopped before its detailed route ended, so the
-  repeatability of the final layouts and the rebuilt check of the views
-  against a second build were not seen.
+- A second build of 622c5b6 from an empty folder, at the same thread
+  counts, gave the same final DEF, netlist and GDS as run 19 for both
+  layouts (the base's databases equal byte for byte throughout, the
+  patched ones differing in their bytes from global route on). It was
+  not signed off, and `signoff run --release` was not run for 1.5.
 - `make check_views` fails on the release's views: through them
   `req_valid` reads 1.7 ps more hold slack at SS, and 1.0 ps at TT, than
   the block, against the 1 ps tolerance (*Chinle-PTW integration*, Port
@@ -154,7 +151,7 @@ Open, with their figures and causes in `runs/019_release_1_5.rst`,
 | 1.2 | run 12 | none exactly: bb01ac2 is the commit that `make signoff SIGNOFF_FLAGS=--record` and `signoff run --release` passed on, but a clean build of it matches run 12 only through global route (`runs/013_eco1.rst`). Release 1.3 replaces it. |
 | 1.3 | run 15, ECO 1 on run 13 | 6c305ee: its flow, patch and views are those of 9dc7f22, on which `make signoff SIGNOFF_FLAGS=--record` ran from a clean checkout with an empty build folder (SIGNOFF PASS for both configurations), and it holds that run's records (`runs/015_release_1_3.rst`). Later commits change documents only. a3369a9 (run 14) was a candidate that missed the ECO's setup target. |
 | 1.4 | run 18 (release build), ECO 1 on the spare cells of its base; runs 16 and 17 are the development build | a6754fa: its flow, patch and views are those of 768e672 (later commits change the added_cells script and documents only), on which `make signoff SIGNOFF_FLAGS=--record` ran from a clean checkout with an empty build folder (SIGNOFF PASS for both configurations), and it holds that run's records (`runs/018_release_1_4.rst`). Two clean builds agree through placement only. |
-| 1.5 | run 19 (development build), the patched RTL laid out by the base flow | the commit that records run 19 (its layouts were built with the flow of 622c5b6 from an empty build folder, the base at eight threads and the patched layout at seven, and signed off with SIGNOFF PASS for both configurations). No clean release build was completed (see Status). |
+| 1.5 | run 19 (development build), the patched RTL laid out by the base flow | 1b21108, which records run 19, with later commits changing records only (its layouts were built with the flow of 622c5b6 from an empty build folder, the base at eight threads and the patched layout at seven, and signed off with SIGNOFF PASS for both configurations). A second clean build of 622c5b6 gave the same final DEF, netlist and GDS but was not signed off (see Status). |
 
 ## Release 1.5
 

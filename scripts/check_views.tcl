@@ -608,10 +608,11 @@ foreach corner $corners {
 }
 
 # Compare the views with the block, port by port
-# The tolerance covers the chip's driver, which the top times on the pin's
-# capacitance as one lumped load and without the block's derate, where the
-# block drives its extracted wire. That gives an input up to about 0.5 ps
-# more slack through the views.
+# The views state the range of each input's load, so the top times the
+# chip's driver on the block's early load for hold and its late load for
+# setup. The tolerance covers the rest: the top takes that load as one
+# lumped capacitance, where the block drives its extracted wire, which
+# gives an input up to about 0.3 ps more setup slack through the views.
 set tolerance 1.0
 set interfaces {
     {L2 port}       {^axi_}

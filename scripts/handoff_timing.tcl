@@ -106,6 +106,20 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# Read the load of every input at the early and the late end
+# The cells' pin capacitance has a range, and the block times its early
+# paths with the low end and its late paths with the high end. The timing
+# model states only the high end, so the views state both, and the chip's
+# driver is timed for hold on the load that the block gives it for hold.
+set scene [sta::find_scene $corner]
+foreach name $inputs {
+    set net [get_nets -quiet [[[$block findBTerm $name] getNet] getName]]
+    if {[llength $net] != 1} {
+        error "handoff: no timing net on input $name"
+    }
+    set input_load($name) [lmap side {min max} {expr {[$net capacitance $scene $side] * 1e15}}]
+}
+
 # Write the block's own slack at every port
 # This is the reference that check_views holds the Liberty views to.
 if {$view eq "ports"} {
@@ -335,7 +349,8 @@ proc table_value {index values load} {
 }
 
 # Write the early and the late view
-# Both carry the derated setup and hold arcs of the inputs. The clock-to-output
+# Both carry the derated setup and hold arcs of the inputs and the range of
+# their loads. The clock-to-output
 # tables are moved so that they give the block's own arrival at its load, and
 # the clock-tree arcs give the early or late insertion delay. The top adds
 # the pin's own capacitance to the load it drives, so the tables are matched
@@ -351,11 +366,25 @@ foreach side {min max} label {early late} {
     set pin ""
     foreach line [split [string trimright $model_text] \n] {
         regexp {^\s*pin\("(.+)"\)} $line -> pin
+        if {[regexp {^\s*bus\(} $line]} {
+            set pin ""
+        }
         regexp {^\s*related_pin : "(.+)";} $line -> related
         regexp {^\s*timing_type : (\w+);} $line -> type
         regexp {^\s*capacitance : ([0-9.]+);} $line -> pin_capacitance
         regexp {^\s*(\w+)\(\w+\) \{} $line -> table
-        if {[regexp {^(\s*library\s*\()chinle_ptw_\w+(\).*)$} $line -> head tail]} {
+        if {[regexp {^(\s*)capacitance : [0-9.]+;$} $line -> indent] && [info exists input_load($pin)]} {
+            lassign $input_load($pin) low high
+            if {abs($high - $pin_capacitance) > 1e-4} {
+                error [format "handoff: the timing model gives %s %.4f fF, the block %.4f fF" $pin $pin_capacitance $high]
+            }
+            lappend lines [format "%scapacitance : %.4f;" $indent $high]
+            foreach rf {rise fall} {
+                lappend lines [format "%s%s_capacitance : %.4f;" $indent $rf $high]
+                lappend lines [format "%s%s_capacitance_range (%.4f, %.4f);" $indent $rf $low $high]
+            }
+            continue
+        } elseif {[regexp {^(\s*library\s*\()chinle_ptw_\w+(\).*)$} $line -> head tail]} {
             set line "${head}chinle_ptw_${corner}_$label$tail"
         } elseif {[regexp {^\s*timing\(\) \{} $line]} {
             set related ""

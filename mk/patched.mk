@@ -9,7 +9,7 @@ PATCHES := eco/eco1_ack_write.patch eco/eco2_probe_wait_cfg_reset.patch
 EXTRA_PATCH ?=
 PATCHED_SOURCES := $(shell find rtl tb tests model -type f | LC_ALL=C sort)
 # The run of record of the patched layout, named in the head of its views
-PATCHED_HANDOFF_RUN ?= 19
+PATCHED_HANDOFF_RUN ?= 20
 
 .PHONY: patched_src patched_synth patched patched_gds patched_handoff patched_check_views patched_update_views \
 	patched_checks patched_added_cells patched_regs_bridge patched_rule patched_integration_figures patched_picture

@@ -6,8 +6,9 @@ through the plan and reported each fault that they could demonstrate with
 a failing case. The plan was then fixed, and the revised plan went through
 the same kind of review, which added rows R2-1 to R2-6. The plans for
 release 1.2, 1.3 and 1.4 added rows R3-1 to R3-5, R4-1 to R4-6 and R5-1
-to R5-6, and three defects of release 1.4 added R6-1 to R6-3. Entries marked planned name a test or run that does not exist
-yet.
+to R5-6, three defects of release 1.4 added R6-1 to R6-3, and a miss of
+release 1.5's views added R7-1. Entries marked planned name a test or run
+that does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -509,6 +510,20 @@ yet.
        to fail on a copy of the placed base with a flop moved between the
        request synchronizer's stages (``make check_floorplan_split``, run
        by CI).
+   * - R7-1
+     - serious
+     - The hand-off views gave each input one capacitance, the high end of
+       its load, where the block times hold with the low end of the
+       cells' pin capacitance range. The chip's driver was timed for hold
+       on the larger load, so through release 1.5's views ``req_valid``,
+       which drives a ``BUFx12f`` directly, read 1.7 ps more hold slack at
+       SS than the block, and other inputs up to 0.9 ps.
+     - The views state each input's rise and fall capacitance with their
+       ranges, from the block's extracted load
+       (``scripts/handoff_timing.tcl``).
+     - ``make patched_check_views`` and ``make check_views``: fail on
+       release 1.5's views, pass on the renewed views of run 19's layouts
+       and on run 20's.
    * - M-1
      - minor
      - Found by the message model. After a walk reset alone the in-flight

@@ -230,3 +230,14 @@ only from routed runs.
      - 54,231
      - 7,060.4
      - 019_release_1_5.rst
+   * - 20
+     - 342d2d6 (layouts), signed off at 69441d0 (run label and renewed views)
+     - make gds and make patched_gds side by side from an empty build folder, then make signoff with --record: release 1.6, the views stating each input's load range; the final DEF, netlist and GDS of both layouts equal to run 19's
+     - +12.6 (extracted), base +17.6
+     - 0
+     - +2.1 at FF (extracted), base +3.5
+     - 0
+     - 0
+     - 54,231
+     - 7,060.4
+     - 020_release_1_6.rst

@@ -9,9 +9,9 @@ It is one flat block, `chinle_ptw`, on ASAP7 at 800 MHz, with about 50,000
 standard cells and ten SRAM macros (eight fakeram_256x128 data slices and
 two fakeram7_256x34 tag macros).
 
-![Routed layout, cells coloured by unit](runs/images/final_run19.png)
+![Routed layout, cells coloured by unit](runs/images/final_run20.png)
 
-The picture is the routed layout of run 19 (release 1.5) without fill:
+The picture is the routed layout of run 20 (release 1.6) without fill:
 the walk slots in blue, the fill path in brown with its decoder in red,
 the read unit in olive, the lookup unit in pink (its line registers in
 the macro channels), the lookup decoder in purple, the registers in
@@ -20,39 +20,37 @@ the 35 spare cell groups highlighted in red. The L2 port is on the north
 edge, the TLB port on the south edge, and the register port, clocks and
 scan on the west edge.
 
-Release 1.5 is the patched RTL, the frozen RTL with the two patches of
+Release 1.6 is the patched RTL, the frozen RTL with the two patches of
 `eco/` applied, laid out by the base flow in the frozen floorplan with 35
-spare cell groups (run 19, `build/patched`). `make` also lays out the
-frozen RTL itself as the base. Sign-off gave SIGNOFF PASS for the base
-configuration `chinle_ptw` and for the release's configuration
-`chinle_ptw_patched` (`runs/019_release_1_5.rst`). Every project check
-passed on both layouts but one: `make check_views` fails on the release's
-views, which read up to 1.7 ps more hold slack on `req_valid` than the
-block at SS, against its 1 ps tolerance. A second clean build gave the
-same final layouts (Status).
+spare cell groups (run 20, `build/patched`, the same final layout as run
+19's), with hand-off views that state each input's load range. `make`
+also lays out the frozen RTL itself as the base. Sign-off gave SIGNOFF
+PASS for the base configuration `chinle_ptw` and for the release's
+configuration `chinle_ptw_patched`, `--release` included, and every
+project check passed on both layouts (`runs/020_release_1_6.rst`).
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_walk period, setup | 1.25 ns, slack at least 0; both layouts at least +4 ps at SS | +12.6 ps at SS on the release, +17.6 ps on the base, extracted | run 19 |
-| hold | slack at least 0; the base at least +3 ps at FF | release +2.1 ps at FF, +13.6 ps at TT, +22.9 ps at SS; base +3.5 ps at FF | run 19 |
-| spare cells | about 1.5% of cells; at least five groups within 30 um of the bridge; every spare flop on a chain and none last | 35 groups, 782 cells (1.4%), 85.0 um2; six groups beside the bridge; 82 spare flops on the chains, none last, each group's pair together | run 19 |
-| synchronizer stitching | each first stage followed by its own second stage alone | 6 of 6 on the release, 5 of 5 on the base | run 19 |
-| hold cells | at most 1,500 and 150 um2, at most 500 on scan inputs | 1,111, 97.6 um2, 379 on scan inputs (base 1,170, 103.5 um2, 399) | run 19 |
-| cells | about 50,000 | 51,294 synthesized, 54,231 placed and routed | run 19 |
-| SLVT share | at most 35% | 4.31% | run 19 |
-| starting utilization | 50% | 50.36% in the frozen outline | run 19 |
-| die outline | 331.344 um x 113.130 um, 37,484.9 um2 | as the limit | run 19 |
-| macro area | 11,980 to 11,995 um2 | 11,986.0 um2 | run 19 |
-| router markers | 0 | 0 | run 19 |
-| static IR drop, bump fed | at most 2% | 1.47% on VDD, 1.56% on VSS (10.9 mV) | run 19 |
-| power, workload | | 47.4 mW, of which 1.36 mW leakage | run 19 |
-| clk_walk register skew, SS and FF | at most 125 ps | 65.2 ps, 55.3 ps | run 19 |
-| clk_walk insertion delay | at most 600 ps (SS), 400 ps (FF) | 485.6 ps, 311.1 ps | run 19 |
-| scan | chains within one flop, every scan flop on a chain, flush through all eight | 1,007 to 1,008 flops on clk_walk, 92 on clk_cfg, 7,147 flops, flush passed | run 19 |
-| DRC and LVS | clean | clean | run 19 |
-| hand-off views | no more than 1 ps optimistic at any port | 1.7 ps more hold slack on `req_valid` at SS, 1.0 ps at TT (missed) | run 19 |
+| clk_walk period, setup | 1.25 ns, slack at least 0; both layouts at least +4 ps at SS | +12.6 ps at SS on the release, +17.6 ps on the base, extracted | run 20 |
+| hold | slack at least 0; the base at least +3 ps at FF | release +2.1 ps at FF, +13.6 ps at TT, +22.9 ps at SS; base +3.5 ps at FF | run 20 |
+| spare cells | about 1.5% of cells; at least five groups within 30 um of the bridge; every spare flop on a chain and none last | 35 groups, 782 cells (1.4%), 85.0 um2; six groups beside the bridge; 82 spare flops on the chains, none last, each group's pair together | run 20 |
+| synchronizer stitching | each first stage followed by its own second stage alone | 6 of 6 on the release, 5 of 5 on the base | run 20 |
+| hold cells | at most 1,500 and 150 um2, at most 500 on scan inputs | 1,111, 97.6 um2, 379 on scan inputs (base 1,170, 103.5 um2, 399) | run 20 |
+| cells | about 50,000 | 51,294 synthesized, 54,231 placed and routed | run 20 |
+| SLVT share | at most 35% | 4.31% | run 20 |
+| starting utilization | 50% | 50.36% in the frozen outline | run 20 |
+| die outline | 331.344 um x 113.130 um, 37,484.9 um2 | as the limit | run 20 |
+| macro area | 11,980 to 11,995 um2 | 11,986.0 um2 | run 20 |
+| router markers | 0 | 0 | run 20 |
+| static IR drop, bump fed | at most 2% | 1.47% on VDD, 1.56% on VSS (10.9 mV) | run 20 |
+| power, workload | | 47.4 mW, of which 1.36 mW leakage | run 20 |
+| clk_walk register skew, SS and FF | at most 125 ps | 65.2 ps, 55.3 ps | run 20 |
+| clk_walk insertion delay | at most 600 ps (SS), 400 ps (FF) | 485.6 ps, 311.1 ps | run 20 |
+| scan | chains within one flop, every scan flop on a chain, flush through all eight | 1,007 to 1,008 flops on clk_walk, 92 on clk_cfg, 7,147 flops, flush passed | run 20 |
+| DRC and LVS | clean | clean | run 20 |
+| hand-off views | no more than 1 ps optimistic at any port | at most 0.3 ps more setup slack and no more hold slack at any input, at SS, TT and FF | run 20 |
 | coverage | 90% of lines and branches | 100% and 100% | patched copy |
 | mutants | 85% and 70% caught | 29 of 30, 20 of 20 | patched copy |
 | hit latency | at most 5 cycles | 5 | bench, workload run |
@@ -60,8 +58,9 @@ same final layouts (Status).
 | lookups per cycle | at least 0.95 | 1.000 | bench, workload run |
 | fill cycles per line | at most 2.0 | 2.000 | bench, workload run |
 
-The figures come from run 19 (`runs/019_release_1_5.rst`), the release's
-layout unless the base is named. `runs/runs.rst` has every run, and
+The figures come from run 20 (`runs/020_release_1_6.rst`), the release's
+layout unless the base is named; its final layouts are run 19's
+(`runs/019_release_1_5.rst`). `runs/runs.rst` has every run, and
 `runs/signoff.csv` the recorded sign-off figures of both configurations.
 
 ## Status
@@ -106,20 +105,24 @@ ECO 1's metal-only layout of release 1.4 is no longer built. Its script
 and the mask comparison `scripts/compare_masks.py` stay in the tree and
 run at a6754fa, whose `mk/eco1.mk` builds them.
 
-Open, with their figures and causes in `runs/019_release_1_5.rst`,
-`runs/018_release_1_4.rst` and `runs/011_hold_cells.rst`:
+Open, with their figures and causes in `runs/020_release_1_6.rst`,
+`runs/019_release_1_5.rst`, `runs/018_release_1_4.rst` and
+`runs/011_hold_cells.rst`:
 
-- A second build of 622c5b6 from an empty folder, at the same thread
-  counts, gave the same final DEF, netlist and GDS as run 19 for both
-  layouts (the base's databases equal byte for byte throughout, the
-  patched ones differing in their bytes from global route on). It was
-  not signed off, and `signoff run --release` was not run for 1.5.
-- `make check_views` fails on the release's views: through them
-  `req_valid` reads 1.7 ps more hold slack at SS, and 1.0 ps at TT, than
-  the block, against the 1 ps tolerance (*Chinle-PTW integration*, Port
-  timing through the views). The views' input arcs are single values, so
-  the cause lies in how the block's load on that port is modelled; it was
-  not traced.
+- The tree stage's `optimize_mirroring` can take a different tie from
+  one build to the next. In run 20, built from an empty folder with the
+  flow of run 19, it turned two clock delay buffers of
+  `u_lookup/g_line[2].u_gate` the other way round on the base, and one
+  gate (`u_slots/_41430_`) on the patched layout. From detailed routing
+  on, both layouts' DEF was equal to run 19's again, and their final DEF,
+  netlist and GDS are equal to run 19's, but a clean build is not sure
+  to repeat the tree stage.
+- `flow/place.tcl` says that each port gets a buffer of its own, but
+  `buffer_ports` leaves out a port whose loads are all buffers. On the
+  patched layout `req_valid` drives the `BUFx12f` that the global
+  placement stage's repair put on its net, a load of 1.85 to 2.44 fF
+  that the views state. The script is left as it is, since any change
+  to it rebuilds both layouts.
 - Hold slack at FF is +2.1 ps on the release and +3.5 ps on the base; the
   +3 ps target is held for the base alone.
 - Only one narrower set of scan link margins was routed, and the leaves
@@ -151,7 +154,39 @@ Open, with their figures and causes in `runs/019_release_1_5.rst`,
 | 1.2 | run 12 | none exactly: bb01ac2 is the commit that `make signoff SIGNOFF_FLAGS=--record` and `signoff run --release` passed on, but a clean build of it matches run 12 only through global route (`runs/013_eco1.rst`). Release 1.3 replaces it. |
 | 1.3 | run 15, ECO 1 on run 13 | 6c305ee: its flow, patch and views are those of 9dc7f22, on which `make signoff SIGNOFF_FLAGS=--record` ran from a clean checkout with an empty build folder (SIGNOFF PASS for both configurations), and it holds that run's records (`runs/015_release_1_3.rst`). Later commits change documents only. a3369a9 (run 14) was a candidate that missed the ECO's setup target. |
 | 1.4 | run 18 (release build), ECO 1 on the spare cells of its base; runs 16 and 17 are the development build | a6754fa: its flow, patch and views are those of 768e672 (later commits change the added_cells script and documents only), on which `make signoff SIGNOFF_FLAGS=--record` ran from a clean checkout with an empty build folder (SIGNOFF PASS for both configurations), and it holds that run's records (`runs/018_release_1_4.rst`). Two clean builds agree through placement only. |
-| 1.5 | run 19 (development build), the patched RTL laid out by the base flow | 1b21108, which records run 19, with later commits changing records only (its layouts were built with the flow of 622c5b6 from an empty build folder, the base at eight threads and the patched layout at seven, and signed off with SIGNOFF PASS for both configurations). A second clean build of 622c5b6 gave the same final DEF, netlist and GDS but was not signed off (see Status). |
+| 1.5 | run 19 (development build), the patched RTL laid out by the base flow | 1b21108, which records run 19, with later commits changing records only (its layouts were built with the flow of 622c5b6 from an empty build folder, the base at eight threads and the patched layout at seven, and signed off with SIGNOFF PASS for both configurations). A second clean build of 622c5b6 gave the same final DEF, netlist and GDS but was not signed off (`runs/019_release_1_5.rst`). |
+| 1.6 | run 20, a build from an empty folder with run 19's final layouts, and views that state each input's load range | 69441d0, whose flow and patches are those of 342d2d6, on which both layouts were built from an empty build folder (eight and seven threads); `make signoff SIGNOFF_FLAGS=--record` then ran on 69441d0 with SIGNOFF PASS for both configurations, and `signoff run --release` passed for both. Later commits change records only. |
+
+## Release 1.6
+
+Release 1.6 is run 20, a build of both layouts from an empty build
+folder whose final DEF, netlist and GDS are equal to run 19's, with
+hand-off views that state each input's load range. Its views in `views/`
+are written from run 20's patched layout and held to it by the rebuilt
+check of `signoff/chinle_ptw_patched.toml`. The layouts and the RTL are
+release 1.5's, and so are the abstract and the pin order file but for
+their first line. What changed:
+
+- The views gave each input one capacitance, the high end of its load,
+  where the block times hold with the low end of the cells' pin
+  capacitance range. The chip's driver was timed for hold on the larger
+  load and arrived later through the views than in the block, by 1.7 ps
+  at SS on `req_valid`, which drives a `BUFx12f` directly, and by up to
+  0.9 ps on other inputs. `scripts/handoff_timing.tcl` now writes each
+  input's rise and fall capacitance with their ranges, from the block's
+  extracted load, and `make patched_check_views` passes: at most 0.3 ps
+  more setup slack and no more hold slack at any input (run 20).
+- The integration notes no longer ask for hold margin on `req_valid`.
+
+`make signoff SIGNOFF_FLAGS=--record` on run 20's build from an empty
+folder, then `signoff run --release` on each configuration:
+
+    SIGNOFF PASS chinle_ptw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS chinle_ptw_patched: 31 passed; not applicable: antenna, levels, record
+    release: SIGNOFF PASS chinle_ptw: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    release: SIGNOFF PASS chinle_ptw_patched: 32 passed; not applicable: antenna, levels
+
+Every own check passed on both layouts, the views check included.
 
 ## Release 1.5
 
